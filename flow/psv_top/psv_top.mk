@@ -48,6 +48,11 @@ $(PSV_TOP_BUILD)/1_floorplan.odb: $(PSV_TOP_SCRIPTS)/floorplan.tcl $(PSV_TOP_SCR
 $(PSV_TOP_BUILD)/2_pdn.odb: $(PSV_TOP_SCRIPTS)/pdn.tcl $(PSV_TOP_SCRIPTS)/bumps.tcl $(PSV_TOP_BUILD)/1_floorplan.odb
 	$(call psv_top_stage,pdn,2_pdn)
 
+# Copy the bump feed points into the sign-off configuration
+.PHONY: psv_top-power-sources
+psv_top-power-sources: $(PSV_TOP_BUILD)/2_pdn.odb
+	python3 scripts/power_sources.py --sources $(PSV_TOP_BUILD)/reports/power_sources.toml --config signoff/psv_top.toml
+
 $(PSV_TOP_BUILD)/3_place.odb: $(PSV_TOP_SCRIPTS)/place.tcl $(PSV_TOP_SCRIPTS)/scan.tcl flow/common/scan_stitch.tcl \
   $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
 	$(call psv_top_stage,place,3_place)
