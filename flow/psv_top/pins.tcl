@@ -64,14 +64,67 @@ set vox_names [port_names {vox_valid vox_ready vox_data*}]
 set hub_middle [expr {($hub_low + $hub_high) / 2}]
 pin_row $vox_names west 0 [expr {$hub_middle - [row_length [llength $vox_names]] / 2}] {M4 M6}
 
+# Find the partition pin that a port's net reaches, if any
+proc partition_iterm {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# Sort the scan ports into the partitions' columns and the hub's own
+# Each column's partition chains leave the south edge right under the
+# partitions' scan pins, which stand at the same place in every row. Taken
+# to the middle of the south edge, row 2's outputs ran 480 um and missed the
+# scan ports' 20% budget by 98 ps at SS.
+set hub_scan {}
+array set column_scan {}
+array set column_pin_x {}
+foreach name [port_names {scan_in* scan_out*}] {
+  set iterm [partition_iterm $name]
+  if {$iterm eq ""} {
+    lappend hub_scan $name
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  regexp {u_warp(\d+)} [[$iterm getInst] getName] -> index
+  set column [expr {$index % 3}]
+  lappend column_scan($column) [list [um $x] $name]
+  lappend column_pin_x($column) [um $x]
+}
+
 # Bring the south-edge ports in at the channel between columns 1 and 2
 # Clocks and resets sit in the middle of the channel's mouth, the bus
-# around them and the scan chains outside it.
-set south_names [port_names {scan_en scan_in* hsel hwrite hready haddr* htrans* hsize* hburst* hprot* hwdata* \
-  clk rst_n hclk hresetn hrdata* hreadyout hresp hirq scan_out*}]
+# around them and the hub's own scan chains outside it.
+set hub_scan_in [lsearch -all -inline $hub_scan scan_in*]
+set hub_scan_out [lsearch -all -inline $hub_scan scan_out*]
+set south_names [concat scan_en $hub_scan_in [port_names {hsel hwrite hready haddr* htrans* hsize* hburst* hprot* \
+  hwdata* clk rst_n hclk hresetn hrdata* hreadyout hresp hirq}] $hub_scan_out]
 set south_middle [expr {[lindex $column_x 2] - $channel / 2}]
 set clock_index [lsearch $south_names clk]
-pin_row $south_names south 0 [expr {$south_middle - [row_length [expr {$clock_index + 2}]]}] {M5 M7}
+set south_start [expr {$south_middle - [row_length [expr {$clock_index + 2}]]}]
+set south_end [pin_row $south_names south 0 $south_start {M5 M7}]
+
+# Bring each column's partition chains out under its scan pins
+# Column 2's row starts clear of the hub's ports when they reach that far.
+set scan_gap 2.0
+foreach column [lsort -integer [array names column_scan]] {
+  set names [lmap entry [lsort -real -index 0 $column_scan($column)] {lindex $entry 1}]
+  set pin_x [lsort -real $column_pin_x($column)]
+  set middle [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
+  set start [expr {max($middle - [row_length [llength $names]] / 2, $edge)}]
+  if {$start < $south_end + $scan_gap && $start + [row_length [llength $names]] > $south_start - $scan_gap} {
+    set start [expr {$south_end + $scan_gap}]
+  }
+  set end [pin_row $names south 0 $start {M5 M7}]
+  puts [format "psv_top: %d scan ports of column %d on the south edge from %.3f to %.3f um" \
+    [llength $names] $column $start $end]
+}
 
 # Bring each feature stream in on the notch edge nearest its partition
 # Distances run from the middle of the partition's hub edge. Streams of
