@@ -6,17 +6,21 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 report_stage place
 
-# Buffer the inputs that reach a partition pin straight from their port
+# Buffer the inputs that reach a partition pin or logic straight from their port
 # Every switching port needs a cell of its own at the pin. Placement gave
-# buffers to all but feat7's, whose wires run a few microns along the notch.
+# buffers to all but feat7's, whose wires run a few microns along the notch,
+# and vox_ready, whose FIFO logic stands beside its pin. Clock ports get
+# their tree, and scan_en is held in every mode.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+      [$bterm getName] in {clk hclk scan_en}} {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 0 || [llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]] > 0} {
+  set buffered [lmap iterm $loads {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0 || [llength $buffered] > 0} {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y

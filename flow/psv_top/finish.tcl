@@ -21,6 +21,12 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Repair slew on the extracted wires first
+# The partitions' result outputs drive 150 to 300 um of M6 and M7 to the
+# reduction's registers, which reached 0.51 ns of slew against 0.32 at SS
+# once routed, since slew is repaired on the placement only.
+repair_design -case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 global_connect
