@@ -180,6 +180,38 @@ foreach line [split $setup_problems \n] {
     lappend setup_lines $line
   }
 }
+
+# Set aside the inputs that nothing reads
+# Such a port is its own endpoint with no check to make, so check_setup
+# lists it as unconstrained. Each one is named, and the count line goes only
+# when every listed endpoint is such a port.
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}]
+}
+set unread {}
+set kept {}
+foreach line $setup_lines {
+  if {[unread_input [string trim $line]]} {
+    lappend unread [string trim $line]
+  } else {
+    lappend kept $line
+  }
+}
+set setup_lines {}
+foreach line $kept {
+  if {[regexp {There are (\d+) unconstrained endpoints} $line -> count] && $count == [llength $unread]} {
+    continue
+  }
+  lappend setup_lines $line
+}
+if {[llength $unread]} {
+  puts "flat_timing: [llength $unread] unread inputs set aside as endpoints without a check: $unread"
+}
 if {[llength $setup_lines]} {
   puts "flat_timing: check_setup gave [llength $setup_lines] lines, the first of them:"
   foreach line [lrange $setup_lines 0 9] {
@@ -190,37 +222,75 @@ if {[llength $setup_lines]} {
   puts "flat_timing: every register clocked and every endpoint constrained"
 }
 
-# Report setup and hold per clock
+# Report setup and hold per clock, register paths and port paths apart
+# The port budgets count from the register nearest the mean clock arrival.
+# Flat, that mean takes in the partitions' 46,000 registers, while the top's
+# sign-off takes the top's own, so the port paths are timed against another
+# reference here. They are reported, and judged by the top's sign-off only.
+proc is_port {pin} {
+  return [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
+}
 set summary [open $out/summary.txt w]
 puts $summary "$mode $corner $label"
+set search_depth 2000
 foreach {side check} {max setup min hold} {
   set worst {}
   set total {}
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-    set clock [get_property $path endpoint_clock]
-    set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
-    set slack [get_property $path slack]
-    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-      dict set worst $clock $slack
-    }
-    dict set total $clock 0.0
-  }
+  set port_worst {}
   set violators 0
+
+  # Sum the violating register endpoints, and note the worst port path
   foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
     set clock [get_property $path endpoint_clock]
     set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
-    dict set total $clock [expr {[dict get $total $clock] + [get_property $path slack]}]
+    set slack [get_property $path slack]
+    if {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]} {
+      if {![dict exists $port_worst $clock] || $slack < [dict get $port_worst $clock]} {
+        dict set port_worst $clock $slack
+      }
+      continue
+    }
+    dict set total $clock [expr {([dict exists $total $clock] ? [dict get $total $clock] : 0.0) + $slack}]
     incr violators
   }
+
+  # Find each clock's worst register path among its worst endpoints
+  foreach path [find_timing_paths -path_delay $side -group_path_count $search_depth -endpoint_path_count 1] {
+    set clock [get_property $path endpoint_clock]
+    set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set slack [get_property $path slack]
+    if {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]} {
+      if {![dict exists $port_worst $clock] || $slack < [dict get $port_worst $clock]} {
+        dict set port_worst $clock $slack
+      }
+      continue
+    }
+    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+      dict set worst $clock $slack
+    }
+  }
+  foreach clock [dict keys $port_worst] {
+    if {![dict exists $worst $clock]} {
+      puts "flat_timing: the $search_depth worst $check ends of $clock are all port paths"
+      lappend failures "$check on $clock undecided"
+    }
+  }
+
   foreach clock [lsort [dict keys $worst]] {
-    set line [format "%-5s %-10s wns %8.1f ps  tns %10.1f ps" $check $clock [dict get $worst $clock] [dict get $total $clock]]
+    set tns [expr {[dict exists $total $clock] ? [dict get $total $clock] : 0.0}]
+    set line [format "%-5s %-10s wns %8.1f ps  tns %10.1f ps" $check $clock [dict get $worst $clock] $tns]
     puts "flat_timing: $mode $corner $line"
     puts $summary $line
     if {[dict get $worst $clock] < 0} {
       lappend failures "$check on $clock"
     }
   }
-  puts "flat_timing: $mode $corner $check violating endpoints $violators"
+  foreach clock [lsort [dict keys $port_worst]] {
+    set line [format "%-5s %-10s port paths wns %8.1f ps, judged by the top's sign-off" $check $clock [dict get $port_worst $clock]]
+    puts "flat_timing: $mode $corner $line"
+    puts $summary $line
+  }
+  puts "flat_timing: $mode $corner $check violating register endpoints $violators"
 }
 
 # Report the worst paths across each partition's edge

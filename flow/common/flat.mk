@@ -98,6 +98,14 @@ test-flat-timing: $(FLAT_ESTIMATE_PREREQ) $(LIBSET_MANIFEST)
 	@grep -q "^flat_timing: FAIL func SS .*setup on core_clk" $(FLAT_BAD)/short_period/flat.log \
 	  || { echo "flat_timing: the short period failed without its FAIL line"; exit 1; }
 	@echo "flat_timing: short period rejected as it should be"
+	@echo "flat_timing: writing a func SDC without the voxel link's output delays"
+	@sed '/set_output_delay.*vox_valid vox_data/d' $(call flat_sdc,func) > $(FLAT_BAD)/no_output_delay.sdc
+	@! grep -q "set_output_delay.*vox_valid" $(FLAT_BAD)/no_output_delay.sdc
+	@if $(FLAT_BAD_RUN) FLAT_BAD_NAME=no_output_delay FLAT_BAD_SDC=$(FLAT_BAD)/no_output_delay.sdc; then \
+	  echo "flat_timing: outputs without a delay passed, which they must not"; exit 1; fi
+	@grep -q "^flat_timing: FAIL func SS .*clocks or constraints" $(FLAT_BAD)/no_output_delay/flat.log \
+	  || { echo "flat_timing: the outputs without a delay failed without their FAIL line"; exit 1; }
+	@echo "flat_timing: outputs without a delay rejected as they should be, beside the unread inputs set aside"
 	@rm -f $(FLAT_BAD)/absent.spef
 	@if $(FLAT_BAD_RUN) FLAT_BAD_NAME=missing_spef FLAT_PART_SPEF=$(FLAT_BAD)/absent.spef; then \
 	  echo "flat_timing: a missing partition SPEF passed, which it must not"; exit 1; fi
