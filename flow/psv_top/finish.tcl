@@ -22,6 +22,80 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Take out the hold buffers that the extracted wires no longer need
+# Hold repair after the tree padded the result buses for clock arrivals that
+# global routing then moved by 70 to 110 ps. On the extracted wires up to ten
+# such buffers stand on column-sum paths that miss setup by up to 146 ps,
+# whose endpoints keep 100 to 170 ps of hold slack at FF. Walking back from
+# each such endpoint along its hold path, while every net on the way has one
+# load, each hold buffer goes whose delay at FF still leaves the hold margin.
+proc spare_hold_buffers {keep} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to [get_property $path endpoint]] 0]
+    if {$hold_path eq ""} {
+      continue
+    }
+    set spare [expr {[get_property $hold_path slack] - $keep}]
+    set points [get_property $hold_path points]
+    set outputs {}
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs [list $pin [get_property $point arrival]]
+      }
+    }
+    for {set index [expr {[llength $outputs] - 1}]} {$index > 0} {incr index -1} {
+      lassign [lindex $outputs $index] pin arrival
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $pin]
+      set delay [expr {$arrival - [lindex $outputs [expr {$index - 1}] 1]}]
+      if {[string match hold* [get_full_name $cell]] && $delay <= $spare} {
+        set spare [expr {$spare - $delay}]
+        dict set names [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+set spare_buffers [spare_hold_buffers 20.0]
+puts "repair: [llength $spare_buffers] hold buffers taken out of paths that miss setup"
+if {[llength $spare_buffers]} {
+  remove_buffers [get_cells $spare_buffers]
+}
+
+# Take out the repeater chains of the paths that still miss setup
+# Setup repair strung up to nine buffers of 40 to 85 ps along the nets from
+# the partitions to the column sums and to the notch, where only the hub
+# strip and the channels have rows. The chains go, and slew and setup repair
+# buffer those nets afresh: that took setup on the extracted wires from -126.5
+# to -57.2 ps.
+proc missed_chains {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[regexp {^(load_slew|rebuffer|max_length|split)} $name] && [string match BUF* [get_property $cell ref_name]]} {
+        dict set names $name 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+set chain_buffers [missed_chains]
+puts "repair: [llength $chain_buffers] repeaters taken out of paths that miss setup"
+if {[llength $chain_buffers]} {
+  remove_buffers [get_cells $chain_buffers]
+}
+
 # Repair slew on the extracted wires first
 # The partitions' result outputs drive 150 to 300 um of M6 and M7 to the
 # reduction's registers, which reached 0.51 ns of slew against 0.32 at SS
