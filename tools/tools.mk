@@ -29,7 +29,7 @@ define synthesize
 	SYNTH_FILES="$(call design_field,$(3),files)" \
 	SYNTH_INCLUDES="$(call design_field,$(3),inc)" \
 	SYNTH_DEFINES="$(call design_field,$(3),defines)" \
-	SYNTH_SDC="$(call design_field,$(3),sdc)" \
+	SYNTH_SDC="$(or $(SYNTH_SDC_$(1)),$(call design_field,$(3),sdc))" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
 	SYNTH_LIBS="$(LIB_FILES_SS) $(SYNTH_EXTRA_LIBS_$(1))" \
 	SYNTH_LEFS="$(LEF_FILES) $(SYNTH_EXTRA_LEFS_$(1))" \
