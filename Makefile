@@ -23,6 +23,8 @@ DONT_USE += $(foreach tag,$(OTHER_TAGS),SDF*_ASAP7_75t_$(tag))
 # Partition views at the top
 # psv_warp stays a box; its slow timing view is read once the partition has one.
 SYNTH_BLACKBOXES_psv_top := psv_warp
+# The top is synthesized with more setup margin on the core clock, see the SDC
+SYNTH_SDC_psv_top := constraints/psv_top_func.sdc constraints/psv_top_synth.sdc
 SYNTH_EXTRA_LIBS_psv_top ?= $(firstword $(wildcard $(addprefix build/psv_warp/views/psv_warp_,SS.lib ss.lib slow.lib)))
 
 # Equivalence settings

@@ -38,7 +38,7 @@ $(1)_SYNTH := $(BUILD_DIR)/$(1)/synth
 
 $$($(1)_SYNTH)/inputs.sha: FORCE $(call design_json,$(1)) $(LIBSET_MANIFEST)
 	@$$(STAMP) $$@ $(call design_json,$(1)) $$(call design_field,$(call design_json,$(1)),files) \
-	  $$(call design_field,$(call design_json,$(1)),sdc) $$(call include_files,$(call design_json,$(1))) \
+	  $$(call design_field,$(call design_json,$(1)),sdc) $$(SYNTH_SDC_$(1)) $$(call include_files,$(call design_json,$(1))) \
 	  tools/synth.tcl tools/tools.mk $(LIBSET_MANIFEST) $$(SYNTH_EXTRA_LIBS_$(1)) $$(SYNTH_EXTRA_LEFS_$(1)) \
 	  --text "$$(SYNTH_TOOL_VERSION)" --text "blackboxes $$(SYNTH_BLACKBOXES_$(1))" \
 	  --text "gate $$(CLOCK_GATE) $$(CLOCK_GATE_MIN_BITS)" --text "dont use $$(SYNTH_DONT_USE)"
