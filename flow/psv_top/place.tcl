@@ -36,6 +36,12 @@ global_placement -skip_io -timing_driven -density $density
 # Stitch the top's chains by location
 scan_stitch_top 192 23 clk hclk 300 {*.u_sync.stage1*}
 
+# Give every constant input its own tie cell
+# Registers that hold a constant bit, such as bit 1 of each square, are kept
+# by synthesis, and one tie cell drove 32 of them over 424 um of the hub
+# strip, whose D pins reached 433 ps of slew against 320 on the routed wires.
+repair_tie_fanout -separation 0.5
+
 # Lift the other long nets of the hub strip to M4 to M7
 # The column sums, the totals and the hold tree span up to 700 um, and the
 # estimate on the lower layers' resistance buffers them every 100 um.
