@@ -240,3 +240,34 @@ proc route_shorts {report} {
     puts "drc: $violations router violations"
   }
 }
+
+# List the pins over the slew limit, and find a cell one drive size larger
+proc slew_violators {} {
+  set pins {}
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc larger_cell {name} {
+  if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_([LR])$} $name -> function drive fraction fast vt]} {
+    return ""
+  }
+  set present [expr {$drive + ($fraction eq "" ? 0 : 0.5)}]
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_L] {
+    set candidate [get_name $cell]
+    if {[regexp {^(.+?)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_L$} $candidate -> other size part] && $other eq $function} {
+      set value [expr {$size + ($part eq "" ? 0 : 0.5)}]
+      if {$value > $present && $value < $best_drive && ![get_property $cell dont_use]} {
+        set best $candidate
+        set best_drive $value
+      }
+    }
+  }
+  return $best
+}

@@ -1,4 +1,4 @@
-# psv_top routed repair and final database
+# psv_top routed repair
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
@@ -96,13 +96,42 @@ if {[llength $chain_buffers]} {
   remove_buffers [get_cells $chain_buffers]
 }
 
-# Repair slew on the extracted wires first
-# The partitions' result outputs drive 150 to 300 um of M6 and M7 to the
-# reduction's registers, which reached 0.51 ns of slew against 0.32 at SS
-# once routed, since slew is repaired on the placement only.
-repair_design -case_ports
+# Size up the drivers of the few nets over the slew limit
+# repair_design on the extracted wires also buffered some 1,800 nets that
+# no limit named, and setup fell from -36 to -90 ps. Each net over the limit
+# instead gets its driver one size larger, up to three times.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set resized 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell eq "" || [get_property $cell is_macro]} {
+      continue
+    }
+    set larger [larger_cell [get_property $cell ref_name]]
+    if {$larger eq ""} {
+      continue
+    }
+    replace_cell $cell $larger
+    [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
+    incr resized
+  }
+  puts "repair: slew round $round, $resized drivers one size larger"
+  if {$resized == 0} {
+    break
+  }
+}
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+# Pad only the ends that miss the hold margin
+# Asked for 5 ps everywhere, hold repair took the worst end from +4.0 to +9.4
+# ps at FF with 2,266 buffers, which cost setup.
+repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 30
+
 global_connect
 detailed_placement
 foreach name $locked {
@@ -135,14 +164,9 @@ check_placement
 drt::check_drc -output_file $build/reports/final_drc.rpt
 puts "drc: final check done"
 
-# Write the sign-off database and netlists before extraction
-set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
-write_def $build/final.def
-write_db $build/final.odb
-write_verilog -remove_cells $physical $build/final.v
-write_verilog -include_pwr_gnd -remove_cells $physical $build/final_pg.v
+# Save the repaired layout before extraction
+save_stage 7_repair
 
-# Report final timing at both corners on extracted wires
-annotate_extracted final
-report_stage final
-report_power -corner slow > $build/reports/final_power.rpt
+# Report timing at both corners on extracted wires
+annotate_extracted 7_repair
+report_stage repair
