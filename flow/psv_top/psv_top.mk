@@ -122,9 +122,13 @@ $(PSV_TOP_BUILD)/5_groute.odb: $(PSV_TOP_SCRIPTS)/groute.tcl $(PSV_TOP_CORNERS) 
 $(PSV_TOP_BUILD)/6_route.odb: $(PSV_TOP_SCRIPTS)/route.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/5_groute.odb
 	$(call psv_top_late_stage,route,6_route)
 
-# Repair on the extracted wires, then the sign-off database, netlist and SPEF
-$(PSV_TOP_BUILD)/final.odb: $(PSV_TOP_SCRIPTS)/finish.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/6_route.odb
+# Repair on the extracted wires
+$(PSV_TOP_BUILD)/7_repair.odb: $(PSV_TOP_SCRIPTS)/finish.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/6_route.odb
 	$(call psv_top_late_stage,finish,7_finish)
+
+# ECO on the repaired database, then the sign-off database, netlist and SPEF
+$(PSV_TOP_BUILD)/final.odb: $(PSV_TOP_SCRIPTS)/eco.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/7_repair.odb
+	$(call psv_top_late_stage,eco,8_eco)
 
 # Stream the top with the kit's cells and the partition's own GDS. The
 # partition's SRAMs have no layout in the kit and stay empty cells.

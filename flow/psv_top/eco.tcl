@@ -1,0 +1,124 @@
+# psv_top ECO on the routed database
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+load_stage 7_repair
+set block [ord::get_db_block]
+
+# Time the repaired layout on its extracted wires
+foreach pass {1 2} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_repair_$corner.spef
+  }
+  if {$pass == 1} {
+    read_constraints
+  }
+}
+report_stage eco_start
+
+# Lock every placed cell, so that only the new ones move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+global_route -start_incremental
+
+# Buffer the nets that stay over the slew limit behind a full adder
+# FAx1 is the only full adder, and two of them drive 35 to 40 um into
+# inverters, at up to 357 ps against 320.
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -quiet -of_objects $driver]
+  if {$cell eq "" || [get_property $cell is_macro] || [larger_cell [get_property $cell ref_name]] ne ""} {
+    continue
+  }
+  lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] \
+    -location [list [um $x] [um $y]] -buffer_name slew_buffer -net_name slew_net
+  puts "repair: [get_full_name [get_nets -of_objects $pin]] buffered behind [get_property $cell ref_name]"
+}
+
+# Clock the registers that still miss setup a little later
+# A register that misses setup by a few picoseconds, with hundreds to spare
+# on the paths that it starts and enough hold slack at FF, gets clock
+# buffers before its clock pin: about 28 ps at SS and 18 at FF each.
+set skew_stage 28.0
+set skew_stage_fast 18.0
+set skew_hold_keep 15.0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  set register [get_cells -quiet -of_objects $endpoint]
+  if {$register eq "" || ![get_property $register is_sequential] || [get_property $register is_macro]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
+  set stages [expr {int(ceil(-[get_property $path slack] / $skew_stage))}]
+  set later [lindex [find_timing_paths -path_delay max -corner slow -from $clock_pin] 0]
+  set hold [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
+  if {$clock_pin eq "" || $later eq "" || $hold eq "" ||
+      [get_property $later slack] < 3 * $stages * $skew_stage ||
+      [get_property $hold slack] < $stages * $skew_stage_fast + $skew_hold_keep} {
+    continue
+  }
+  lassign [[$block findInst [get_full_name $register]] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins $clock_pin \
+      -location [list [um $x] [um $y]] -buffer_name clock_skew -net_name clock_skew
+  }
+  puts [format "repair: %s clocked %d stages later, setup %.1f ps" [get_full_name $register] $stages [get_property $path slack]]
+}
+
+# Pad the hold ends that the later clocks left short
+# The scan input of a register clocked later loses hold to the register
+# before it in the chain.
+repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 30
+
+global_connect
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+global_route -end_incremental
+
+# Fill again and route the changed nets
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set drc_report $build/reports/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_time_limit 3000 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
+  close $file
+}
+puts "drc: $violations router violations after the ECO"
+route_shorts $drc_report
+check_placement
+drt::check_drc -output_file $build/reports/final_drc.rpt
+puts "drc: final check done"
+
+# Write the sign-off database and netlists before extraction
+set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
+write_def $build/final.def
+write_db $build/final.odb
+write_verilog -remove_cells $physical $build/final.v
+write_verilog -include_pwr_gnd -remove_cells $physical $build/final_pg.v
+
+# Report final timing at both corners on extracted wires
+annotate_extracted final
+report_stage final
+report_power -corner slow > $build/reports/final_power.rpt
