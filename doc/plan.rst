@@ -368,7 +368,20 @@ Power
 
 The static IR-drop limit of 2.5% per rail is shared between the levels, since their
 drops add: 1.0% inside a partition and 1.5% at the top. Each SRAM is taken at 2 mW. The
-top runs its grid on M8 and M9 over the partitions, fed from bumps on M9.
+top runs its grid on M8 and M9 over the partitions, fed from bumps on M9. Each rail has
+a 16 um bump every 40 um in both directions, the ground array offset by half a pitch.
+
+The M9 straps are 1.9 um wide at a 6 um pitch, so that each bump covers two or three
+straps of its net. The kit allows M8 and M9 up to 2 um wide, with 1 um between long
+edges. Static IR analysis takes each partition's current into its M5 supply pins at
+their middle, and a 0.12 um M5 pin has 3.9 ohm/um, so each partition has M8 straps of
+its own: a VDD and VSS pair of 0.8 um straps, 1 um apart, right over the pins' middle,
+and 0.6 um straps every 5.4 um for the rest of its current. Their via stacks down to
+M5 take as many cuts as the straps hold. The hub strip and the channels keep 1.9 um M8
+straps with four-cut stacks, because a full stack blocks about 24 M6 tracks. With
+straps 5.4 um from the pins' middle the top's drop was 3.75%. The third layout pass
+reads 1.40% on VDD and 1.44% on VSS at the top (record ``runs/psv_top_third_pass.rst``),
+and 1.78% summed with the partition's 0.35%.
 
 Scan
 ----
@@ -377,7 +390,9 @@ Every flop except the synchronizers is a scan flop, in chains of at most 300 flo
 chain in one clock domain. A partition has 24 chains (up to 7,200 flops) and the top 24
 of its own, the last of them in the fabric domain. Partition chains go to top ports
 directly, so the top has 8 x 24 + 24 = 216 scan inputs and outputs. Clock gates use the
-ASAP7 ICG cell with its test enable on ``scan_en``.
+ASAP7 ICG cell with its test enable on ``scan_en``. Each column's partition scan ports
+stand on the south edge right under the partitions' scan pins, which lie at the same
+place in every row, and the hub's own chains beside the AHB ports.
 
 Size
 ----
@@ -387,7 +402,10 @@ The first synthesis of each level sets the lane count. With 16 lanes the partiti
 Sixteen lanes come nearest the planned 28,000 cells, and ``LANES`` is 16. The top's own
 logic has 21,255 cells and 6,550 flops, above the planned 18,000 because of the FIFO,
 the squarers and the adder trees, as the review expected. Synthesis gives one clock gate
-to each enable of at least 32 flops, 185 in the partition and 192 at the top.
+to each enable of at least 32 flops, 185 in the partition and 192 at the top. The top is
+synthesized with 200 ps more setup uncertainty on the core clock than its sign-off
+constraints give, because its adders are sized before the 150 to 300 um of wire from
+the partitions is known. It then has 22,938 cells.
 
 Library set
 -----------

@@ -29,3 +29,9 @@ top_route_2d,2026-12-23,psv_top,route,-172.5,-1690.3,-26.4,0,85,,86 violations a
 top_final_2d,2026-12-23,psv_top,final,-172.5,-1706.7,7.6,0,86,,repair on extracted wires added 3198 hold buffers; setup misses on 28 u_warp6/7 scan outputs in func and two numerator bits; 86 M5 faults at row 0's hub edge under the hub grid's strap ends; GDS merged
 warp_signoff_3,2026-12-23,psv_warp,signoff,16.6,0.0,4.9,0,0,5167.6,SIGNOFF PASS on the current GDS and RTL (28 checks; gatesim 24 of 24; mutants and coverage on the new bench); report in build/signoff/psv_warp for the top's levels check
 top_signoff_2,2026-12-23,psv_top,signoff,-97.7,-622.5,,0,86,,build/signoff_top_2 without decks: setup -67 ps (2 numerator ends) and output setup -97.7 ps (16 row 2 scan outputs); hold met; 48 slew pins over (0.51 ns); vox_ready unbuffered; IR drop 3.75% VDD and 3.56% VSS against 1.5% (four-cut stacks suspected); 86 M5 routing faults at row 0's hub edge
+top_groute_3a,2026-12-23,psv_top,groute,-41.4,-1814.6,-67.0,0,,,third pass: partition grid pairs and M9 at 6 um; scan ports under each column; each partition clock delayed to level its input and output setup slack (full restoration -130.6 ps; none -159.9; half -52.0 with hold FF -61.6)
+top_route_3a,2026-12-23,psv_top,route,-146.6,-10446.2,-25.0,0,0,,routed clean in 5.5 min on 12 threads; column sums behind up to ten hold buffers that the tree-stage repair had placed and up to nine repeaters
+top_final_3a,2026-12-23,psv_top,final,-57.2,-749.5,6.2,0,0,,573 spare hold buffers and 175 repeaters of failing paths taken out before repair; a second round of chain removal gave -119.3 and was dropped
+top_signoff_3a,2026-12-23,psv_top,signoff,-39.4,-512.8,5.6,0,0,7083,build/signoff_top_3a without decks: routing 0 faults; IR 1.40% VDD and 1.44% VSS; electrical clean; hold met; setup misses on 34 column-sum ends (ripple adders behind the partitions' results)
+top_final_3b,2026-12-23,psv_top,final,-16.2,-19.3,8.8,0,0,,synthesized with 200 ps more setup uncertainty (22938 cells); groute -25.2; route -3.0; repair_design on extracted wires buffered 1746 nets and hold repair added 2250 buffers
+top_final_3c,2026-12-23,psv_top,final,4.9,0.0,5.1,0,0,,tie cell per constant input; groute +9.4; route -36.0; repair (driver sizing for slew, hold pads only where missed) -29.8; ECO: 2 slew buffers behind full adders, 5 registers clocked 1 or 2 stages later, hold pads on their scan inputs
