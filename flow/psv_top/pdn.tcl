@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the channel between rows 1 and 2, whose rails reach M8 nowhere else. The M9
 # straps are 1.9 um wide at a 6 um pitch, so that each 16 um bump covers two
 # or three straps of its net, and stay under the kit's 2 um width limit with
-# the 1 um spacing that long M8 and M9 edges need. Stacked vias above M5 and
+# more than 1 um between them. Stacked vias above M5 and
 # between M8 and M9 get a wider cut pitch, because the default arrays break
 # the kit's cut spacing there. In the hub strip and the channels the stacks
 # from M5 to M8 keep four cuts, because each full stack of 20 blocks 24 M6
@@ -65,14 +65,17 @@ set pin_middle [expr {($pin_low + $pin_high) / 2}]
 # Join the partitions' M5 pins from M8 straps of their own
 # Static IR analysis takes each partition's current into its M5 supply pins
 # at their middle, and an M5 pin has 3.9 ohm/um, so a pair of M8 straps
-# (0.8 um wide, 1 um apart) runs across each partition right at that height.
-# The partition's other M8 straps, 0.6 um wide every 5.4 um, take the rest of
-# its current along the pins. Their stacks take as many cuts as the straps
-# hold, which blocks about a tenth of M6 over the partitions. The core grid's
-# straps stop 0.54 um short of the partitions' pin edge, since the router
-# reaches the pins under a strap's end only with a stub into the partition.
-set pair_width 0.8
-set pair_spacing 1.0
+# (0.6 um wide, 0.5 um apart, the technology LEF's spacing for long M8
+# wires) runs across each partition right at that height. Their stacks take
+# eight cuts, because a taller M6 pad breaks the kit's 640 nm limit on M6
+# (M6.W.2, seen at sign-off with 0.8 um straps). The partition's other M8
+# straps, 0.6 um wide every 5.4 um, take the rest of its current along the
+# pins. Their stacks block about a tenth of M6 over the partitions. The core
+# grid's straps stop 0.54 um short of the partitions' pin edge, since the
+# router reaches the pins under a strap's end only with a stub into the
+# partition.
+set pair_width 0.6
+set pair_spacing 0.5
 set spread_width 0.6
 foreach {orientations middle halo} [list {R0 MY} $pin_middle {0 0 0 0.54} \
     {R180 MX} [expr {$warp_height - $pin_middle}] {0 0.54 0 0}] {
