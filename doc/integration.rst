@@ -53,7 +53,19 @@ Power
 
 The top's grid runs on M8 and M9 and takes power from bumps on M9. Each partition's
 grid ends on M5, where the top joins it. The specification shares the 2.5% static
-drop limit as 1.5% at the top and 1.0% in each partition.
+drop limit as 1.5% at the top and 1.0% in each partition. The top was signed off with a
+16 um bump for each rail every 40 um in both directions, the ground array offset by
+half a pitch, on the M9 straps (1.9 um wide at a 6 um pitch). Place the bumps on that
+plan, because the drop has less than a tenth of a percent in hand. The feed points that
+sign-off takes are in ``signoff/psv_top.toml``.
+
+Scan
+----
+
+The top has 216 scan chains, 24 for each partition and 24 of its own, the last of them
+on ``hclk``. Each column's partition chains leave the south edge under that column, and
+the top's own chains beside the AHB-Lite ports. Scan ports have 20% of the period
+outside the block in every mode.
 
 Vt mix
 ------

@@ -372,16 +372,16 @@ top runs its grid on M8 and M9 over the partitions, fed from bumps on M9. Each r
 a 16 um bump every 40 um in both directions, the ground array offset by half a pitch.
 
 The M9 straps are 1.9 um wide at a 6 um pitch, so that each bump covers two or three
-straps of its net. The kit allows M8 and M9 up to 2 um wide, with 1 um between long
-edges. Static IR analysis takes each partition's current into its M5 supply pins at
-their middle, and a 0.12 um M5 pin has 3.9 ohm/um, so each partition has M8 straps of
-its own: a VDD and VSS pair of 0.8 um straps, 1 um apart, right over the pins' middle,
-and 0.6 um straps every 5.4 um for the rest of its current. Their via stacks down to
-M5 take as many cuts as the straps hold. The hub strip and the channels keep 1.9 um M8
+straps of its net. The kit allows M8 and M9 up to 2 um wide. Static IR analysis takes
+each partition's current into its M5 supply pins at their middle, and a 0.12 um M5 pin
+has 3.9 ohm/um, so each partition has M8 straps of its own: a VDD and VSS pair of 0.6 um
+straps, 0.5 um apart, right over the pins' middle, and 0.6 um straps every 5.4 um for
+the rest of its current. Their via stacks down to M5 take eight cuts, since a taller M6
+pad breaks the kit's 640 nm limit on M6. The hub strip and the channels keep 1.9 um M8
 straps with four-cut stacks, because a full stack blocks about 24 M6 tracks. With
-straps 5.4 um from the pins' middle the top's drop was 3.75%. The third layout pass
-reads 1.40% on VDD and 1.44% on VSS at the top (record ``runs/psv_top_third_pass.rst``),
-and 1.78% summed with the partition's 0.35%.
+straps 5.4 um from the pins' middle the top's drop was 3.75%. The top's sign-off on the
+third layout pass reads 1.35% on VDD and 1.44% on VSS (record
+``runs/psv_top_third_pass.rst``), 1.79% summed with the partition's 0.35%.
 
 Scan
 ----

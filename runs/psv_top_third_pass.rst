@@ -114,3 +114,45 @@ by 39.4 ps on 34 column-sum endpoints::
    pass drop/VDD: 1.4006 % (at most 1.5), 9.8 mV at u_warp0 (117.96, 73.042)
    pass drop/VSS: 1.4357 % (at most 1.5), 10.1 mV at u_warp7 (355.32, 411.617)
    fail setup/func/SS: -0.039381 ns, u_warp2/res_data[446] to u_reduce.u_column2.column_square[333]; 34 of 15088 endpoints miss
+
+A full run with the decks on the layout built at ``5e40993``
+(``build/signoff_top_3d``) passed every check but drc, which found 90 markers of one
+rule beyond the stock ones::
+
+   fail rule/M6.W.2: 90 of 'Max. vertical width of M6 : 640nm' at (247.80, 72.14) in psv_top, (253.94, 72.14) in psv_top, (247.61, 73.94) in psv_top and 87 more
+
+They sat on the M6 pads of the pair straps' via stacks (ten rows of cuts on 0.8 um
+straps, 0.76 um tall). The pair became 0.6 um straps 0.5 um apart with eight rows of
+cuts. On the partitions' power alone the grid then read 1.35% and 1.44%; eight rows on
+the old pair had read 1.52% and 1.59%.
+
+The full run on the final layout (commit ``b37204d``, with ``--record``) passed every
+check; drc, lvs and record failed only because their pending rows were still listed::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row psv_top:drc: remove the row
+           note: the deck ran on 706 of the die's 3528 windows; --seed draws others
+   figures: setup_slack_ns=0.018331 hold_slack_ns=0.004345 power_mw=349.01 cell_area_um2=5870.3
+
+With the rows removed and the figures recorded, the run that follows is the top's
+sign-off.
+
+Own checks on the final layout: every one of the 216 scan chains shifts (52,830
+flops), flat timing passes in both modes at SS and FF on register paths (setup
++4.9 ps, hold +5.1 ps at FF; port paths are reported and left to the top's sign-off),
+the floorplan and scan check passes, and no SLVT cell is in any netlist, DEF or GDS.
+
+Open
+----
+
+* The partition's routed utilization is 54.7% against the planned 52%.
+* Hold at FF keeps only 4.3 ps at the top, and the flat timing of the partitions'
+  own paths was not judged apart from the top's.
+* The ECO's later clocks on five ``total_square`` registers rest on setup slack that
+  the flow reads about 15 ps more pessimistically than sign-off does.
+* The static drop reads 1.35% on VDD and 1.44% on VSS, 0.06% under the top's limit,
+  with each partition taken at 40.1 mW.

@@ -35,3 +35,6 @@ top_final_3a,2026-12-23,psv_top,final,-57.2,-749.5,6.2,0,0,,573 spare hold buffe
 top_signoff_3a,2026-12-23,psv_top,signoff,-39.4,-512.8,5.6,0,0,7083,build/signoff_top_3a without decks: routing 0 faults; IR 1.40% VDD and 1.44% VSS; electrical clean; hold met; setup misses on 34 column-sum ends (ripple adders behind the partitions' results)
 top_final_3b,2026-12-23,psv_top,final,-16.2,-19.3,8.8,0,0,,synthesized with 200 ps more setup uncertainty (22938 cells); groute -25.2; route -3.0; repair_design on extracted wires buffered 1746 nets and hold repair added 2250 buffers
 top_final_3c,2026-12-23,psv_top,final,4.9,0.0,5.1,0,0,,tie cell per constant input; groute +9.4; route -36.0; repair (driver sizing for slew, hold pads only where missed) -29.8; ECO: 2 slew buffers behind full adders, 5 registers clocked 1 or 2 stages later, hold pads on their scan inputs
+top_signoff_3d,2026-12-23,psv_top,signoff,12.0,0.0,4.6,0,90,5938.3,build/signoff_top_3d with decks on the layout built at 5e40993: every check passes but drc (90 M6.W.2 markers on the pair straps' 0.76 um M6 pads); figures recorded by a run of the figure checks
+top_final_3e,2026-12-23,psv_top,final,2.9,0.0,5.1,0,0,,pair straps 0.6 um and 0.5 um apart with eight-cut stacks; groute -63.5; route -16.8; repair -9.4; ECO clocked 4 total_square registers one stage later and buffered 2 nets behind full adders
+top_signoff_3e,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,full run with --record on the final layout (b37204d): every check passes; drc, lvs and record fail only on their pending rows; IR 1.35% VDD and 1.44% VSS
