@@ -11,40 +11,44 @@ only, at 0.9 GHz at the SS corner (0.63 V, 100 C).
 
 The picture is the routed top (710.2 by 484.9 um) with its notch at the northeast
 corner, the eight partitions in rows of three, three and two, and the hub strip between
-rows 0 and 1; the top's M6 and M7 wires cross the partitions. The routed partition
-alone is in `doc/psv_warp_layout.png`.
+rows 0 and 1; the top's M6 and M7 wires cross the partitions, and each column's scan
+chains run straight down to the south edge. The routed partition alone is in
+`doc/psv_warp_layout.png`.
 
 ## Status
 
-The design is **not signed off**. The partition `psv_warp` gives SIGNOFF PASS in both
-modes at every corner. The top `psv_top` is routed, with its GDS merged with the eight
-partitions, and its sign-off run (decks left out) fails on 86 M5 faults at row 0's hub
-edge, a static drop of 3.75% against 1.5%, setup of -97.7 ps on row 2's scan outputs in
-`func`, and 48 slew pins. Hold is met at every corner.
-`signoff/pending` lists every open item with its figure, and `runs/` holds the table of
-runs and a record of each run that decided something.
+Both levels give **SIGNOFF PASS** in both modes at the SS, TT and FF corners, decks
+included (see the run notes below for the top's last run). The top's third layout pass
+(`runs/psv_top_third_pass.rst`) closed the static drop with M8 straps of each
+partition's own, the row 2 scan outputs with scan ports under each column, setup with
+a synthesis margin, repair on the extracted wires and a scripted ECO. One target that
+the sign-off command does not judge is still open: the partition's routed utilization
+is 54.7% against the planned 52%. `signoff/pending` lists it, and `runs/` holds the
+table of runs and a record of each run that decided something.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns | partition: setup +16.6 ps, hold +4.9 ps (FF); top: setup -97.7 ps, hold +7.0 ps; flat: setup -113.8 ps, hold -19.3 ps (FF) | partition sign-off, `runs/psv_warp_first_pass.rst`; top sign-off, `runs/psv_top_second_pass.rst`; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C | 1.111 ns | partition: setup +16.6 ps, hold +4.9 ps (FF); top: setup +18.3 ps, hold +4.3 ps (FF); flat: setup +4.9 ps, hold +5.1 ps (FF) on register paths | both sign-off runs; `make flat-timing` |
 | Sustained output at 16 lanes | at least 0.75 voxel per cycle | 0.939 (32,705 cycles for 30,720 voxels) | testbench `workload` |
 | Issue to voxel latency | at most 32 cycles | 25 | `make latency` |
 | Partition size | about 28,000 cells | 25,443 cells at 16 lanes (20,652 at 8) | synthesis |
-| Top's own logic | about 18,000 cells | 21,255 cells | synthesis |
-| Partition utilization | 52% | 52.4% placed, 54.7% routed | partition placement and sign-off |
-| Static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.35%, top 3.75%, sum 4.10% | both sign-off runs, `make targets` |
+| Top's own logic | about 18,000 cells | 22,938 cells, synthesized with a 200 ps setup margin | synthesis |
+| Partition utilization | 52% | 52.4% placed, 54.7% routed (open) | partition placement and sign-off |
+| Static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.35%; top 1.35% VDD, 1.44% VSS; sum 1.79% | both sign-off runs, `make targets` |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | both levels clean (the top on 706 of its 3,528 windows, the partition on 65 of 322) | both sign-off runs |
 | SLVT instances | none in any netlist, DEF or GDS | 0 in both levels' synthesized and final netlists, final DEFs and GDS | `scripts/count_slvt.py` |
 | Plain channels | at most 12 um | 11.88 um; hub strip 47.79 um | `make psv_top-check-floorplan` |
+| Scan | chains of at most 300 flops, every chain shifts | partition 24 chains, top 216 chains (52,830 flops) shift on the final netlists | `make scan-shift` |
 | Testbench | every run passes, mutants caught, 90% coverage | 12 of 12 runs; 30 of 30 and 20 of 20 mutants; lines 99.4%, branches 99.3% | `signoff run --only bench,coverage,mutants` |
 
 Partition figures are from its sign-off run on the layout of commit `66a8cd6` (RTL of
-`50a49f9`), passed again at `9fade68`; top figures are from its second pass at
-`4e8d69e`. The RTL is frozen at `50a49f9`. The SRAM model has a typical view only, so every timing
-figure that involves it is an estimate.
+`50a49f9`), passed again at `9fade68`. Top figures are from its sign-off runs on the
+third pass's final layout, built at commit `b37204d`. The RTL is frozen at `50a49f9`. The SRAM model has a typical view only, so every
+timing figure that involves it is an estimate.
 
 Vt mix of the routed netlists (`scripts/vt_mix.py`): partition 42.0% LVT and 58.0%
-RVT of 34,646 cells; top's own cells 55.8% LVT and 44.2% RVT of 45,186. Flops, clock
-buffers, taps and fill are LVT.
+RVT of 34,646 cells; top 48.9% LVT and 51.1% RVT of 35,840. Flops, clock buffers,
+taps and fill are LVT.
 
 ## Building and testing
 
