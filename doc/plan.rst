@@ -381,7 +381,7 @@ pad breaks the kit's 640 nm limit on M6. The hub strip and the channels keep 1.9
 straps with four-cut stacks, because a full stack blocks about 24 M6 tracks. With
 straps 5.4 um from the pins' middle the top's drop was 3.75%. The top's sign-off on the
 third layout pass reads 1.35% on VDD and 1.44% on VSS (record
-``runs/psv_top_third_pass.rst``), 1.79% summed with the partition's 0.35%.
+``runs/psv_top_third_pass.rst``), 1.78% summed with the partition's 0.35%.
 
 Scan
 ----

@@ -34,7 +34,7 @@ table of runs and a record of each run that decided something.
 | Partition size | about 28,000 cells | 25,443 cells at 16 lanes (20,652 at 8) | synthesis |
 | Top's own logic | about 18,000 cells | 22,938 cells, synthesized with a 200 ps setup margin | synthesis |
 | Partition utilization | 52% | 52.4% placed, 54.7% routed (open) | partition placement and sign-off |
-| Static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.35%; top 1.35% VDD, 1.44% VSS; sum 1.79% | both sign-off runs, `make targets` |
+| Static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.35%; top 1.35% VDD, 1.44% VSS; sum 1.78% | both sign-off runs, `make targets` |
 | DRC and LVS | no marker beyond a stock block's; every pin on its net | both levels clean (the top on 706 of its 3,528 windows, the partition on 65 of 322) | both sign-off runs |
 | SLVT instances | none in any netlist, DEF or GDS | 0 in both levels' synthesized and final netlists, final DEFs and GDS | `scripts/count_slvt.py` |
 | Plain channels | at most 12 um | 11.88 um; hub strip 47.79 um | `make psv_top-check-floorplan` |
