@@ -18,7 +18,7 @@ chains run straight down to the south edge. The routed partition alone is in
 ## Status
 
 Both levels give **SIGNOFF PASS** in both modes at the SS, TT and FF corners, decks
-included (see the run notes below for the top's last run). The top's third layout pass
+included. The top's third layout pass
 (`runs/psv_top_third_pass.rst`) closed the static drop with M8 straps of each
 partition's own, the row 2 scan outputs with scan ports under each column, setup with
 a synthesis margin, repair on the extracted wires and a scripted ECO. One target that
