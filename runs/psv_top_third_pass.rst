@@ -141,8 +141,8 @@ check; drc, lvs and record failed only because their pending rows were still lis
 With the rows removed and the figures recorded, the next full run is the top's
 sign-off::
 
-   PASS  drc          4 of 4 items passed
-   PASS  lvs          8 of 8 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
    PASS  record       19 of 19 items passed
    SIGNOFF PASS psv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
