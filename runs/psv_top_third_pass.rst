@@ -146,6 +146,15 @@ sign-off::
    PASS  record       19 of 19 items passed
    SIGNOFF PASS psv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+``make signoff`` on a clean clone of ``0845278`` rebuilt the partition and the top
+(the top's final DEF byte for byte equal to the one signed off above) and ended::
+
+   signoff: warp-signoff passed in 1012 s
+   signoff: top-signoff passed in 3268 s
+   signoff: targets FAILED in 16 s
+   targets: FAIL warp_utilization: 54.7% routed against 52.0% planned, within 2 points
+   signoff: 12 passed, 1 failed
+
 Own checks on the final layout: every one of the 216 scan chains shifts (52,830
 flops), flat timing passes in both modes at SS and FF on register paths (setup
 +4.9 ps, hold +5.1 ps at FF; port paths are reported and left to the top's sign-off),

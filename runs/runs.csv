@@ -39,3 +39,4 @@ top_signoff_3d,2026-12-23,psv_top,signoff,12.0,0.0,4.6,0,90,5938.3,build/signoff
 top_final_3e,2026-12-23,psv_top,final,2.9,0.0,5.1,0,0,,pair straps 0.6 um and 0.5 um apart with eight-cut stacks; groute -63.5; route -16.8; repair -9.4; ECO clocked 4 total_square registers one stage later and buffered 2 nets behind full adders
 top_signoff_3e,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,full run with --record on the final layout (b37204d): every check passes; drc, lvs and record fail only on their pending rows; IR 1.35% VDD and 1.44% VSS
 top_signoff_final,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,SIGNOFF PASS (30 checks) on the final layout built at b37204d with drc and lvs; IR 1.35% VDD and 1.44% VSS; drc 0 markers beyond the stock rules on 706 of 3528 windows; figures equal to the recorded ones
+release_make_signoff,2026-12-23,both,signoff,18.3,0.0,4.3,0,0,5870.3,make signoff on a clean clone of 0845278: partition and top rebuilt to GDS (top final DEF equal to the signed-off one); SIGNOFF PASS at both levels; own checks pass but targets (partition utilization 54.7% routed)

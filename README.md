@@ -24,7 +24,10 @@ partition's own, the row 2 scan outputs with scan ports under each column, setup
 a synthesis margin, repair on the extracted wires and a scripted ECO. One target that
 the sign-off command does not judge is still open: the partition's routed utilization
 is 54.7% against the planned 52%. `signoff/pending` lists it, and `runs/` holds the
-table of runs and a record of each run that decided something.
+table of runs and a record of each run that decided something. `make signoff` on a
+clean clone of commit `0845278` rebuilt both levels to GDS (the top's final DEF equal
+to the one signed off), gave SIGNOFF PASS at both levels, and passed every own check
+but `make targets`, which fails on that utilization.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
