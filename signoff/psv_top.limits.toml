@@ -84,3 +84,9 @@ load_ff = 10.0
 figure = "voxels_per_cycle_at_16_lanes"
 value = "bench_voxels_per_cycle * 16 / bench_lanes"
 min = 0.75
+
+# outline at RTL freeze: bounding box of the notched top around eight partitions at
+# 52% utilization, with channels of at most 12 um and the hub strip
+[[goal]]
+figure = "die_area_um2"
+max = 362000

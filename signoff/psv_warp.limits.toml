@@ -30,3 +30,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 52% utilization of the routed partition (cells, taps and
+# macros over the core), about 225.5 um wide for the four macro pairs
+[[goal]]
+figure = "die_area_um2"
+max = 33000
