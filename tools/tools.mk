@@ -70,5 +70,8 @@ SIMULATE_RUN = $(PIN) $(POPPY) sim
 # Layout runs
 PNR ?= $(LAYPNR)
 
+# Options of the layout tool that the layout scripts read, where it has any
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+
 # Commands that a machine must have for the flow
 TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
