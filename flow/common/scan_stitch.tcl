@@ -139,3 +139,273 @@ proc scan_remove_tie {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# Follow a scan net through repeaters to the next SI pin or scan output port.
+# Returns {iterm-or-bterm kind}, kind being si, port or none.
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list $iterm si]
+    }
+    if {[scan_is_repeater $inst]} {
+      set output [scan_repeater_output $inst]
+      set found [scan_next [$output getNet]]
+      if {[lindex $found 1] ne "none"} {
+        return [list $iterm [lindex $found 1] {*}[lrange $found 2 end]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_pattern" [$bterm getName]]} {
+      return [list $bterm port]
+    }
+  }
+  return [list NULL none]
+}
+
+proc scan_is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+proc scan_repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "scan: repeater [$inst getName] has no output"
+}
+
+# Trace one chain from its scan input port. Returns the flops in order, the
+# net that reaches the first SI, and the pin or port that takes the last QN.
+proc scan_trace_chain {block in_name} {
+  set net [[$block findBTerm $in_name] getNet]
+  set flops {}
+  set head_net ""
+  while {1} {
+    set found [scan_next $net]
+    lassign $found first kind
+    if {$kind eq "none"} {
+      error "scan: chain from $in_name breaks after [llength $flops] flops"
+    }
+    # Find the net that reaches the SI pin itself
+    if {$kind eq "si"} {
+      set si [scan_last_hop $net]
+      if {$head_net eq ""} {
+        set head_net [$si getNet]
+      }
+      set flop [$si getInst]
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    } else {
+      return [list $flops $head_net $first $net]
+    }
+  }
+}
+
+# The SI pin reached from a net through repeaters
+proc scan_last_hop {net} {
+  while {1} {
+    lassign [scan_next $net] first kind
+    if {[$first getInst] ne "NULL" && [string match SDF* [[[$first getInst] getMaster] getName]]} {
+      return $first
+    }
+    set net [[scan_repeater_output [$first getInst]] getNet]
+  }
+}
+
+# Remove repeaters that drive nothing, and the nets they leave
+proc scan_sweep_repeaters {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![scan_is_repeater $inst]} {
+        continue
+      }
+      set output [scan_repeater_output $inst]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      set input_nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend input_nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      foreach input_net $input_nets {
+        if {[llength [$input_net getITerms]] == 0 && [llength [$input_net getBTerms]] == 0} {
+          odb::dbNet_destroy $input_net
+        }
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Order every chain again once the clock tree is built. Flops are grouped by
+# the clock net at their CLK pin, groups run from the latest clock arrival to
+# the earliest, and each group is walked nearest neighbour first. A shift path
+# then launches from a clock no earlier than the one that captures it, so clock
+# skew never adds to its hold requirement. arrivals maps a clock net name to
+# its arrival in ps. Chain lengths and ports stay as they were.
+proc scan_order_by_clock {chains in_port out_port arrivals {first 0} {sync_last {}}} {
+  set block [ord::get_db_block]
+  set ::scan_out_pattern "$out_port\\\[*"
+  set moved 0
+  set jumps 0
+  for {set chain $first} {$chain < $first + $chains} {incr chain} {
+    lassign [scan_trace_chain $block "$in_port\[$chain\]"] flops head_net tail tail_net
+
+    # Group the chain's flops by clock net
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [lsort -real -decreasing -index 1 [lmap name [dict keys $groups] {list $name [dict get $arrivals $name]}]]
+
+    # Walk each group from the point nearest the previous one
+    set head_driver [scan_net_point $head_net]
+    lassign $head_driver x y
+    set ordered {}
+    foreach entry $order {
+      set left [dict get $groups [lindex $entry 0]]
+      while {[llength $left] > 0} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach flop $left {
+          lassign [scan_inst_point $flop] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+          }
+          incr index
+        }
+        set flop [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend ordered $flop
+        lassign [scan_inst_point $flop] x y
+      }
+      incr jumps
+    }
+
+    # Keep a synchronizer's first stage off the chain's end, taking a flop of
+    # the same clock net where there is one
+    if {[llength $sync_last] > 0 && [scan_matches_any [[lindex $ordered end] getName] $sync_last]} {
+      set last_net [[[lindex $ordered end] findITerm CLK] getNet]
+      set pick -1
+      for {set index [expr {[llength $ordered] - 2}]} {$index >= 0} {incr index -1} {
+        set flop [lindex $ordered $index]
+        if {![scan_matches_any [$flop getName] $sync_last]} {
+          if {$pick < 0 || [[$flop findITerm CLK] getNet] eq $last_net} {
+            set pick $index
+          }
+          if {[[$flop findITerm CLK] getNet] eq $last_net} {
+            break
+          }
+        }
+      }
+      if {$pick < 0} {
+        error "scan order: chain $chain holds only synchronizer first stages"
+      }
+      set flop [lindex $ordered $pick]
+      set ordered [concat [lreplace $ordered $pick $pick] [list $flop]]
+    }
+
+    # Stitch the new order
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+    }
+    set previous $head_net
+    foreach flop $ordered {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    if {$previous ne $tail_net} {
+      $tail disconnect
+      $tail connect $previous
+    }
+    incr moved [llength $ordered]
+  }
+  set swept [scan_sweep_repeaters $block]
+  puts "scan order: $moved flops in $chains chains ordered by clock arrival, $jumps clock groups, $swept idle repeaters removed"
+}
+
+proc scan_inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A net's driver location, or its port's
+proc scan_net_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [scan_inst_point [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return {0 0}
+}
+
+# Clock arrival of every net that clocks a scan flop, in ps, from the late
+# arrival at its driver's output
+proc clock_net_arrivals {scene} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set name [$net getName]
+    if {[dict exists $arrivals $name]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock arrivals: net $name has no driver"
+    }
+    set pin_name [string map {\[ \\[ \] \\]} [$driver getName]]/$pin
+    with_output_to_variable text {report_arrival -scene $scene -digits 1 [get_pins $pin_name]}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock arrivals: no rising arrival at $pin_name"
+    }
+    dict set arrivals $name $late
+  }
+  return $arrivals
+}
+
+proc scan_matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -48,6 +48,14 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
+
+# Order the top's own chains by clock arrival at the fast corner, where shift
+# hold binds. Stitched by location alone, 1,302 hold buffers went on scan inputs.
+source [file join [file dirname [file dirname [file normalize [info script]]]] common scan_stitch.tcl]
+scan_order_by_clock 24 scan_in scan_out [clock_net_arrivals fast] 192 {*.u_sync.stage1*}
+global_connect
+estimate_parasitics -placement
+read_constraints
 report_stage tree
 report_clock_latency > $build/reports/tree_latency.rpt
 
@@ -57,7 +65,7 @@ report_clock_arrivals
 repair_design -case_ports
 set_opt_config -area_per_period 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 pull_logic
 global_connect
 detailed_placement

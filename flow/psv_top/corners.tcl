@@ -5,6 +5,12 @@ set platform_dir $::env(PLATFORM_DIR)
 file mkdir $build/reports
 set_thread_count $::env(PSV_TOP_THREADS)
 
+# Options of the layout tool, from its hook where the tool has one
+set ::hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Read both corners, each with the partition's own view
 define_corners slow fast
 foreach lib [concat $::env(LIB_FILES) $::env(PSV_WARP_LIBS)] {

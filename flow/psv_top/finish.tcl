@@ -130,7 +130,7 @@ repair_timing -setup -setup_margin 5
 # Pad only the ends that miss the hold margin
 # Asked for 5 ps everywhere, hold repair took the worst end from +4.0 to +9.4
 # ps at FF with 2,266 buffers, which cost setup.
-repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 
 global_connect
 detailed_placement

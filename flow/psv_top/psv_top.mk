@@ -90,7 +90,7 @@ PSV_WARP_FAST_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_FF.lib)
 PSV_WARP_GDS ?= $(PSV_WARP_READY)/psv_warp.gds
 psv_top_corner_env = $(psv_top_env) FAST_LIB_FILES="$(LIB_FILES_FF)" PSV_WARP_FAST_LIBS="$(PSV_WARP_FAST_LIBS)" \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)"
-PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS)
+PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
 
 # Run one later stage script with its log, and show its timing lines
 define psv_top_late_stage

@@ -2,6 +2,7 @@
 
 set stage_db place.odb
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
+source [file join $flow_dir .. common scan_stitch.tcl]
 estimate_parasitics -placement
 report_stage place
 
@@ -24,6 +25,14 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
+
+# Order the scan chains by clock arrival at the fast corner, where shift hold
+# binds. Stitched by location alone, 3,259 hold buffers went on scan inputs.
+set arrivals [clock_net_arrivals fast]
+scan_order_by_clock $scan_chains $scan_in_port $scan_out_port $arrivals
+global_connect
+estimate_parasitics -placement
+read_constraints
 report_stage tree
 
 # Show each SRAM's clock arrival beside the registers' spread
@@ -43,7 +52,7 @@ set ram_clocks [get_pins -hierarchical *u_sram.u_ram/clk]
 set_clock_uncertainty -hold 28 $ram_clocks
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 unset_clock_uncertainty -hold $ram_clocks
 global_connect
 detailed_placement

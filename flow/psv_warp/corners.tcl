@@ -5,6 +5,12 @@ source [file join $flow_dir settings.tcl]
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
+
+# Options of the layout tool, from its hook where the tool has one
+set ::hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 file mkdir [file join $build_dir reports]
 
 # Read both corners, then the stage

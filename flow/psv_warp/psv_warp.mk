@@ -65,7 +65,7 @@ test-check-floorplan: $(PSV_WARP_BUILD)/place.odb
 
 psv_warp_corner_env = $(psv_warp_env) FAST_LIB_FILES="$(LIB_FILES_FF)" \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)"
-PSV_WARP_CORNERS := $(PSV_WARP_SCRIPTS)/corners.tcl $(PSV_WARP_SCRIPTS)/settings.tcl $(LIBSET_MANIFEST) $(PSV_WARP_SDC)
+PSV_WARP_CORNERS := $(PSV_WARP_SCRIPTS)/corners.tcl $(PSV_WARP_SCRIPTS)/settings.tcl $(LIBSET_MANIFEST) $(PSV_WARP_SDC) $(LAYOUT_HOOKS)
 
 # Run one later stage script with its log, and show its timing lines
 define psv_warp_late_stage
