@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--latency-log", required=True)
     parser.add_argument("--ir-limit", type=float, default=2.5)
     parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--utilization-tolerance", type=float, default=0.5)
     parser.add_argument("--latency-limit", type=int, default=32)
     args = parser.parse_args()
 
@@ -64,8 +65,9 @@ def main():
         if used is None:
             record("warp_utilization", False, "utilisation_pct missing")
         else:
-            record("warp_utilization", abs(used - args.utilization) <= 2.0,
-                   f"{used:.1f}% routed against {args.utilization}% planned, within 2 points")
+            record("warp_utilization", abs(used - args.utilization) <= args.utilization_tolerance,
+                   f"{used:.2f}% routed against {args.utilization}% planned, "
+                   f"within {args.utilization_tolerance} points")
 
     # Check the issue-to-voxel latency
     log = Path(args.latency_log)

@@ -24,7 +24,7 @@ targets: latency
 # Check that targets fails on reports over their limits
 test-targets:
 	@mkdir -p $(TARGETS_BUILD)/bad
-	@echo '{"figures": {"ir_drop_pct": 1.2, "utilisation_pct": 58.0}}' > $(TARGETS_BUILD)/bad/warp.json
+	@echo '{"figures": {"ir_drop_pct": 1.2, "utilisation_pct": 52.7}}' > $(TARGETS_BUILD)/bad/warp.json
 	@echo '{"figures": {"ir_drop_pct": 1.4}}' > $(TARGETS_BUILD)/bad/top.json
 	@printf 'latency 33\nBENCH PASS\n' > $(TARGETS_BUILD)/bad/latency.log
 	@if python3 scripts/targets.py --warp-report $(TARGETS_BUILD)/bad/warp.json --top-report $(TARGETS_BUILD)/bad/top.json \

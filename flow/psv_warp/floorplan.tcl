@@ -57,12 +57,15 @@ set macro_rows [expr {int(ceil(($macro_height + $macro_halo) / $row_height))}]
 set channel_row [expr {$pin_channel + $macro_pitch - $macro_width - 2 * $macro_halo}]
 set macro_row_taps [expr {$pairs * (2 + int($channel_row / (2 * $tap_distance)))}]
 set row_taps [expr {2 + int($core_width / (2 * $tap_distance))}]
-set core_rows [expr {int(ceil(($cell_area + $macro_area + $tap_area * $macro_rows * ($macro_row_taps - $row_taps)) / ($utilization * $core_width * $row_height - $tap_area * $row_taps)))}]
+# The routed database holds more cells than the scan netlist: the clock tree,
+# repair and hold buffers add the growth measured on the last routed run.
+set routed_area [expr {$cell_area * (1.0 + $routed_growth)}]
+set core_rows [expr {int(ceil(($routed_area + $macro_area + $tap_area * $macro_rows * ($macro_row_taps - $row_taps)) / ($utilization * $core_width * $row_height - $tap_area * $row_taps)))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + $south_margin + $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $core_rows $die_width $die_height]
+puts [format "floorplan: cells %.1f um2 (%.1f um2 routed), macros %.1f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+  $cell_area $routed_area $macro_area $core_width $core_height $core_rows $die_width $die_height]
 
 # Create the outline, rows and tracks
 initialize_floorplan -site $site_name \
