@@ -293,18 +293,22 @@ Partition
   gather and lanes lie between the macros and the hub edge. The partition routes on M1
   to M5 and has its power pins on M5.
 
-  Utilization counts cells, taps and macros over the core. The macros cover
-  11,236 um2. At the planned 52% and about 5,000 um2 of placed cells, the core is about
-  31,200 um2, for example 200 by 156 um.
+  Utilization is judged on the final routed database: its cells (clock tree, repair
+  and hold buffers included), taps and macros over the core area, fill excluded. It
+  must be 52% within half a point. The macros cover 11,236 um2.
 
   The floorplan script derives the real size from the netlist. Each macro takes a
   16.848 um pitch on the site and track grid, and each facing pair shares a 21.6 um pin
   channel, which must carry 534 macro pins north on M3 and M5 and then uses about half
   of its tracks. Four pairs give a 221.184 um core width. The height follows from 52%
-  of cells, taps and macros over the core: with 4,364 um2 of cells after the scan swap
-  it is 506 rows, 136.62 um. With 2.16 um margins on the north, west and east sides the
-  die is 225.504 by 138.78 um. The macros stand on the south die edge, because a margin
-  below them became the only horizontal route between the channels and overflowed.
+  of the routed cells, taps and macros over the core. The routed cell area is the
+  scan netlist's cell area plus the growth that the clock tree, repair and hold
+  buffers brought on the last routed run: 11.7% (4,337.3 to 4,842.8 um2, in the run
+  with the chains ordered by clock arrival, ``runs/psv_warp_hold.rst``). That gives
+  522 rows, 140.94 um, and with 2.16 um margins on the north, west and east sides a
+  die of 225.504 by 143.1 um (32,270 um2, inside the 33,000 um2 goal). The macros stand
+  on the south die edge, because a margin below them became the only horizontal route
+  between the channels and overflowed.
 
 Top
   The top outline is a rectangle notched at its northeast corner for the feature
@@ -362,6 +366,13 @@ In ``shift`` every port has 20% of the 10 ns period. Every partition input and o
 is registered within a few gates of its pin. The first partition budget gives the top
 75% of the period on each side, so the partition keeps 25% (278 ps) from its pin to its
 first register and from its last register to its pin.
+
+The hub launches every functional partition input from a register, so the partition's
+minimum input delay on those pins is 25 ps, the smallest clock-to-output of the hub's
+scan flop at FF (26.8 ps) with the early derate. Outputs and scan ports keep a minimum
+of 0. The top's sign-off times each of these hold checks against the partition's
+views. With a minimum of 0 the partition padded about 200 port registers with some
+1,000 hold buffers for a launch that cannot come that early.
 
 Power
 -----

@@ -93,3 +93,12 @@ test-x-after-reset:
 	grep -q "samples, [1-9][0-9]* unknown" $(X_AFTER_RESET_DIR)/bad.log \
 	  || { echo "FAIL test-x-after-reset: no unknown output shown"; exit 1; }; \
 	echo "PASS test-x-after-reset: missing reset rejected as it should be"
+
+# Hold buffers of a layout, by the class of the pins that they pad
+HOLD_BUFFERS_DB ?= build/psv_warp/final.odb
+.PHONY: hold-buffers
+hold-buffers:
+	@test -f $(HOLD_BUFFERS_DB) || { echo "FAIL hold buffers: no layout $(HOLD_BUFFERS_DB)"; exit 1; }
+	@CHECK_DB=$(HOLD_BUFFERS_DB) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_BUFFERS_DB).hold.log 2>&1 \
+	  || { tail -n 20 $(HOLD_BUFFERS_DB).hold.log; exit 1; }
+	@grep "^hold buffers" $(HOLD_BUFFERS_DB).hold.log
