@@ -222,75 +222,208 @@ if {[llength $setup_lines]} {
   puts "flat_timing: every register clocked and every endpoint constrained"
 }
 
-# Report setup and hold per clock, register paths and port paths apart
-# The port budgets count from the register nearest the mean clock arrival.
-# Flat, that mean takes in the partitions' 46,000 registers, while the top's
-# sign-off takes the top's own, so the port paths are timed against another
-# reference here. They are reported, and judged by the top's sign-off only.
-proc is_port {pin} {
-  return [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
+# Sort the leaf cells and registers by the instance above them
+# A path's class follows the cells at its two ends. Cells under an instance
+# that FLAT_INSTANCES leaves out fall in no class, so their paths fail the
+# coverage check below.
+proc owner {object} {
+  set name [get_full_name $object]
+  set slash [string first / $name]
+  return [expr {$slash < 0 ? "top" : [string range $name 0 [expr {$slash - 1}]]}]
 }
+set cells [dict create top {}]
+set registers [dict create top {}]
+foreach instance $instances {
+  dict set cells $instance {}
+  dict set registers $instance {}
+}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical]} {
+    dict lappend cells [owner $cell] $cell
+  }
+}
+foreach cell [all_registers -cells] {
+  dict lappend registers [owner $cell] $cell
+}
+foreach owner [dict keys $cells] {
+  puts [format "flat_timing: %-8s %7d cells, %6d registers and macros" $owner \
+    [llength [dict get $cells $owner]] [llength [dict get $registers $owner]]]
+}
+
+# Time one class of paths, keeping each clock's worst path and each failing endpoint
+proc clock_name {path} {
+  set clock [get_property $path endpoint_clock]
+  return [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+}
+proc time_class {class side where args} {
+  global class_worst class_failing inside_worst
+  foreach {option objects} $args {
+    if {![llength $objects]} {
+      return
+    }
+  }
+  set low {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set key [list $class $side [clock_name $path]]
+    set slack [get_property $path slack]
+    if {![dict exists $class_worst $key] || $slack < [lindex [dict get $class_worst $key] 0]} {
+      dict set class_worst $key [list $slack $where]
+    }
+    if {$low eq "" || $slack < [get_property $low slack]} {
+      set low $path
+    }
+  }
+  if {$where ne "" && $low ne ""} {
+    dict set inside_worst [list $side $where] [list [get_property $low slack] \
+      [get_full_name [get_property $low startpoint]] [get_full_name [get_property $low endpoint]]]
+  }
+  if {$low eq "" || [get_property $low slack] >= 0} {
+    return
+  }
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 {*}$args] {
+    set key [list $class $side [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {![dict exists $class_failing $key] || $slack < [lindex [dict get $class_failing $key] 1]} {
+      dict set class_failing $key [list [clock_name $path] $slack]
+    }
+  }
+}
+
+# Report setup and hold per class and clock
+# Paths are classed by their two ends: both in one partition, registers of the
+# top or across a partition's edge, and paths from or to a port. The port
+# budgets count from the register nearest the mean clock arrival. Flat, that
+# mean takes in the partitions' 46,000 registers, while the top's sign-off
+# takes the top's own, so port slack is measured against another reference
+# here and is judged by the top's sign-off unless FLAT_JUDGE_PORTS is 1.
+set classes {partition boundary port}
+set class_label {partition "partition registers" boundary "top and boundary registers" port "port paths"}
+set judge_ports $::env(FLAT_JUDGE_PORTS)
+set every_register [concat {*}[dict values $registers]]
+set class_worst {}
+set class_failing {}
+set inside_worst {}
 set summary [open $out/summary.txt w]
 puts $summary "$mode $corner $label"
-set search_depth 2000
 foreach {side check} {max setup min hold} {
-  set worst {}
-  set total {}
-  set port_worst {}
-  set violators 0
+  foreach instance $instances {
+    time_class partition $side $instance -from [dict get $registers $instance] -to [dict get $cells $instance]
+  }
+  time_class boundary $side "" -from $every_register -to [dict get $cells top]
+  foreach instance $instances {
+    set others [concat {*}[dict values [dict remove $registers $instance]]]
+    time_class boundary $side "" -from $others -to [dict get $cells $instance]
+  }
+  time_class port $side "" -from [all_inputs -no_clocks]
+  time_class port $side "" -to [all_outputs]
 
-  # Sum the violating register endpoints, and note the worst port path
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    set clock [get_property $path endpoint_clock]
-    set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+  # Check that every path falls in a class
+  set outside 0
+  set lowest 0.0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set clock [clock_name $path]
     set slack [get_property $path slack]
-    if {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]} {
-      if {![dict exists $port_worst $clock] || $slack < [dict get $port_worst $clock]} {
-        dict set port_worst $clock $slack
+    set lowest [expr {min($lowest, $slack)}]
+    set found {}
+    foreach class $classes {
+      if {[dict exists $class_worst [list $class $side $clock]]} {
+        lappend found [lindex [dict get $class_worst [list $class $side $clock]] 0]
       }
+    }
+    if {![llength $found] || [tcl::mathfunc::min {*}$found] > $slack + 0.01} {
+      puts [format "flat_timing: %s path in no class, %.1f ps  %s -> %s" $check $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      incr outside
+    }
+  }
+  if {$lowest < 0} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set found 0
+      foreach class $classes {
+        incr found [dict exists $class_failing [list $class $side $endpoint]]
+      }
+      if {!$found} {
+        puts "flat_timing: $check failing endpoint in no class: $endpoint"
+        incr outside
+      }
+    }
+  }
+  if {$outside} {
+    lappend failures "$check paths outside the classes"
+  }
+
+  # Write each class's worst slack, total and failing endpoints per clock
+  foreach class $classes {
+    set clocks [lsort -unique [lmap key [dict keys $class_worst [list $class $side *]] {lindex $key 2}]]
+    foreach clock $clocks {
+      lassign [dict get $class_worst [list $class $side $clock]] slack where
+      set tns 0.0
+      set count 0
+      dict for {key value} $class_failing {
+        if {[lrange $key 0 1] eq [list $class $side] && [lindex $value 0] eq $clock} {
+          set tns [expr {$tns + [lindex $value 1]}]
+          incr count
+        }
+      }
+      set line [format "%-5s %-26s %-10s wns %8.1f ps  tns %10.1f ps  failing endpoints %d" \
+        $check [dict get $class_label $class] $clock $slack $tns $count]
+      if {$where ne ""} {
+        append line ", worst in $where"
+      }
+      puts "flat_timing: $mode $corner $line"
+      puts $summary $line
+    }
+  }
+}
+
+# Give each class its verdict
+# A class without a setup or a hold path fails, because nothing in it was timed.
+set class_lines {}
+foreach class $classes {
+  set name [dict get $class_label $class]
+  set judged [expr {$class ne "port" || $judge_ports}]
+  set reasons {}
+  set notes {}
+  foreach {side check} {max setup min hold} {
+    set keys [dict keys $class_worst [list $class $side *]]
+    if {![llength $keys]} {
+      lappend reasons "no $check path"
+      lappend notes "no $check path"
       continue
     }
-    dict set total $clock [expr {([dict exists $total $clock] ? [dict get $total $clock] : 0.0) + $slack}]
-    incr violators
-  }
-
-  # Find each clock's worst register path among its worst endpoints
-  foreach path [find_timing_paths -path_delay $side -group_path_count $search_depth -endpoint_path_count 1] {
-    set clock [get_property $path endpoint_clock]
-    set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
-    set slack [get_property $path slack]
-    if {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]} {
-      if {![dict exists $port_worst $clock] || $slack < [dict get $port_worst $clock]} {
-        dict set port_worst $clock $slack
+    set slack [tcl::mathfunc::min {*}[lmap key $keys {lindex [dict get $class_worst $key] 0}]]
+    set count [llength [dict keys $class_failing [list $class $side *]]]
+    lappend notes [format "%s %.1f ps (%d failing endpoints)" $check $slack $count]
+    foreach key $keys {
+      if {$judged && [lindex [dict get $class_worst $key] 0] < 0} {
+        lappend reasons "$check on [lindex $key 2]"
       }
+    }
+  }
+  if {!$judged} {
+    append name ", slack judged by the top's sign-off"
+  }
+  set line "$mode $corner $name: [join $notes {, }]"
+  if {[llength $reasons]} {
+    lappend class_lines "FAIL $line"
+    lappend failures {*}[lmap reason $reasons {string cat $reason " in " [dict get $class_label $class]}]
+  } else {
+    lappend class_lines "PASS $line"
+  }
+}
+
+# Report the worst path inside each partition
+foreach {side check} {max setup min hold} {
+  foreach instance $instances {
+    if {![dict exists $inside_worst [list $side $instance]]} {
       continue
     }
-    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-      dict set worst $clock $slack
-    }
-  }
-  foreach clock [dict keys $port_worst] {
-    if {![dict exists $worst $clock]} {
-      puts "flat_timing: the $search_depth worst $check ends of $clock are all port paths"
-      lappend failures "$check on $clock undecided"
-    }
-  }
-
-  foreach clock [lsort [dict keys $worst]] {
-    set tns [expr {[dict exists $total $clock] ? [dict get $total $clock] : 0.0}]
-    set line [format "%-5s %-10s wns %8.1f ps  tns %10.1f ps" $check $clock [dict get $worst $clock] $tns]
-    puts "flat_timing: $mode $corner $line"
-    puts $summary $line
-    if {[dict get $worst $clock] < 0} {
-      lappend failures "$check on $clock"
-    }
-  }
-  foreach clock [lsort [dict keys $port_worst]] {
-    set line [format "%-5s %-10s port paths wns %8.1f ps, judged by the top's sign-off" $check $clock [dict get $port_worst $clock]]
+    lassign [dict get $inside_worst [list $side $instance]] slack start end
+    set line [format "%-5s inside %-8s %8.1f ps  %s -> %s" $check $instance $slack $start $end]
     puts "flat_timing: $mode $corner $line"
     puts $summary $line
   }
-  puts "flat_timing: $mode $corner $check violating register endpoints $violators"
 }
 
 # Report the worst paths across each partition's edge
@@ -318,6 +451,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/worst_hold.rpt
 
 # Give the verdict
+foreach line $class_lines {
+  puts "flat_timing: $line"
+  puts $summary $line
+}
 if {[llength $failures]} {
   set verdict "FAIL $mode $corner ($label): [join $failures {, }]"
 } else {

@@ -7,6 +7,10 @@ FLAT_CORNERS := SS FF
 FLAT_INSTANCES := $(foreach n,0 1 2 3 4 5 6 7,u_warp$(n))
 FLAT_PATHS ?= 10
 
+# Port slack counts from the flat mean clock arrival, so by default the top's
+# sign-off judges it and the flat run only reports it.
+FLAT_JUDGE_PORTS ?= 0
+
 # Partition: the layout flow's own final files
 # The flow extracts one SPEF, because ASAP7 has one set of RC rules. A
 # per-corner file can be named with $(1) for the corner.
@@ -37,7 +41,7 @@ flat_sdc = constraints/psv_top_$(1).sdc
 define flat_session
 	@mkdir -p $(3)
 	@echo "flat_timing: $(1) $(2) started, log in $(3)/flat.log"
-	@FLAT_STAGE=time FLAT_OUT=$(3) FLAT_THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	@FLAT_STAGE=time FLAT_OUT=$(3) FLAT_THREADS=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_JUDGE_PORTS=$(FLAT_JUDGE_PORTS) \
 	FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_PATHS=$(FLAT_PATHS) \
 	FLAT_PART_CLOCK=$(FLAT_PART_CLOCK) FLAT_PART_CLOCK_PIN=$(FLAT_PART_CLOCK_PIN) FLAT_ROOT_SLEW=$(FLAT_ROOT_SLEW) \
 	FLAT_LIBS="$(LIB_FILES_$(2))" FLAT_SDC=$(4) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -79,13 +83,14 @@ flat-timing: $(FLAT_ESTIMATE_PREREQ) $(LIBSET_MANIFEST)
 	  $(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) flat-timing-$$mode-$$corner || failed=$$((failed + 1)); \
 	done; done; \
 	echo "flat_timing: summary"; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  tail -n 1 $(FLAT_BUILD)/$${mode}_$$corner/summary.txt 2>/dev/null || echo "FAIL $$mode $$corner: no summary"; \
+	  grep -E "^(PASS|FAIL) " $(FLAT_BUILD)/$${mode}_$$corner/summary.txt 2>/dev/null || echo "FAIL $$mode $$corner: no summary"; \
 	done; done; \
 	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL in $$failed sessions"; exit 1; fi; \
 	echo "flat_timing: PASS in every session"
 
 # Check that a short core period, a missing partition SPEF, a partition left
-# without its SPEF, a SPEF unlike its netlist and an unclocked partition each fail
+# without its SPEF, a SPEF unlike its netlist, an unclocked partition and a
+# partition SPEF with doubled capacitance each fail
 FLAT_BAD := $(FLAT_BUILD)/bad
 FLAT_BAD_RUN := $(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) flat-session-bad
 test-flat-timing: $(FLAT_ESTIMATE_PREREQ) $(LIBSET_MANIFEST)
@@ -133,6 +138,16 @@ test-flat-timing: $(FLAT_ESTIMATE_PREREQ) $(LIBSET_MANIFEST)
 	@grep -qE "^flat_timing: FAIL (func SS .*clocks or constraints|u_warp3/.* is not reached)" $(FLAT_BAD)/unclocked/flat.log \
 	  || { echo "flat_timing: the unclocked partition failed without its FAIL line"; exit 1; }
 	@echo "flat_timing: unclocked partition rejected as it should be"
+	@echo "flat_timing: writing a partition SPEF with every capacitance doubled"
+	@awk '/^\*D_NET/ {$$3 *= 2} /^\*(CONN|RES|END)/ {cap = 0} cap && NF >= 3 {$$NF *= 2} /^\*CAP/ {cap = 1} {print}' \
+	  $(call FLAT_PART_SPEF,SS) > $(FLAT_BAD)/doubled.spef
+	@! cmp -s $(call FLAT_PART_SPEF,SS) $(FLAT_BAD)/doubled.spef
+	@if $(FLAT_BAD_RUN) FLAT_BAD_NAME=doubled_cap FLAT_PART_SPEF=$(FLAT_BAD)/doubled.spef; then \
+	  echo "flat_timing: doubled partition capacitance passed, which it must not"; exit 1; fi
+	@grep -q "^flat_timing: FAIL func SS partition registers: setup -" $(FLAT_BAD)/doubled_cap/flat.log \
+	  || { echo "flat_timing: the doubled capacitance failed without the partition registers' FAIL line"; exit 1; }
+	@rm -f $(FLAT_BAD)/doubled.spef
+	@echo "flat_timing: doubled partition capacitance rejected in the partitions' own paths as it should be"
 
 FLAT_BAD_SDC ?= $(call flat_sdc,func)
 .PHONY: flat-session-bad
