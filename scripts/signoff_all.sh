@@ -3,6 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+release=0
+if [ "${1:-}" = "--release" ]; then
+  release=1
+fi
+
 out=build/release
 mkdir -p "$out"
 passed=0
@@ -27,27 +32,31 @@ step() {
   fi
 }
 
-# Run the sign-off command; only SIGNOFF PASS counts
-signoff_level() {
-  signoff run "$1"
-  local status=$?
-  [ $status -eq 0 ] || return $status
-  return 0
-}
-
+# Only SIGNOFF PASS counts
 verdict() {
   tail -n 1 "$out/$1.log" | grep -q '^SIGNOFF PASS'
 }
 
+# Stop once a step has failed that the later ones build on
+stop_on_failure() {
+  if [ $failed -gt 0 ]; then
+    echo "signoff: stopped after $1, failed steps: ${failures[*]}"
+    echo "signoff: $passed passed, $failed failed"
+    exit 1
+  fi
+}
+
 # Partition: layout, views and sign-off
 step warp-layout make psv_warp-views
-step warp-signoff signoff_level signoff/psv_warp.toml
+step warp-signoff signoff run signoff/psv_warp.toml
 step warp-verdict verdict warp-signoff
+stop_on_failure "the partition"
 
 # Top: layout with the partition's views, GDS, views and sign-off
 step top-layout make psv_top-gds psv_top-views
-step top-signoff signoff_level signoff/psv_top.toml
+step top-signoff signoff run signoff/psv_top.toml
 step top-verdict verdict top-signoff
+stop_on_failure "the top"
 
 # Own checks on the final databases
 step scan-shift-warp make scan-shift SCAN_SHIFT_DB=build/psv_warp/final.odb
@@ -58,6 +67,19 @@ step targets make targets
 step floorplan-top make psv_top-check-floorplan
 step slvt python3 scripts/count_slvt.py build/psv_warp/synth/psv_warp.v build/psv_warp/final.v build/psv_warp/final.def build/psv_warp/final.gds \
   build/psv_top/synth/psv_top.v build/psv_top/final.v build/psv_top/final.def build/psv_top/final.gds
+
+# Hand-off views of the signed-off databases
+if [ $release -eq 1 ]; then
+  stop_on_failure "the own checks, before the hand-off"
+  step handoff-copy make handoff-copy
+  stop_on_failure "copying the views"
+  step handoff-sdc make handoff-sdc
+  stop_on_failure "the hand-off constraints"
+  step handoff-sdc-fails make test-handoff-sdc
+  step handoff-tables make handoff-tables
+  stop_on_failure "the hand-off tables"
+  step handoff-manifest make handoff-manifest
+fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
