@@ -1,76 +1,259 @@
 Integration notes
 =================
 
-This note is for you if you place ``psv_top`` in the depth accelerator. The ports,
-registers and stream rules are in the interface document (Modena-PSV interface), and
-the sizes and budgets behind them in the specification (Modena-PSV specification).
+These notes are for you if you place ``psv_top`` on the depth accelerator's chip. The
+block is a notched rectangle that holds eight copies of the partition ``psv_warp`` and
+the hub strip with the top's own logic. It runs on two clocks, ``clk`` for the core and
+``hclk`` for the AHB-Lite fabric, and it is built on ASAP7 with RVT and LVT cells only.
+The ports, registers and stream rules are in the interface document (Modena-PSV
+interface), and the sizes and budgets behind them in the specification (Modena-PSV
+specification).
+
+The layout is being redone with a taller partition, so most figures here live in the
+tables that the release run writes into ``build/handoff/``. A figure quoted below is
+marked *(third pass)* when it comes from the hand-off tables of the third layout pass,
+whose top was built at commit ``b37204d`` and signed off with its partition. Take the
+current value from the table that each section names.
 
 Views
 -----
 
-``make handoff`` builds the hand-off views from a clean checkout into
-``build/handoff/``:
+``make release`` rebuilds both levels from a clean checkout, signs both off, runs the
+project's own checks and then writes the views below. It stops at the first level
+whose layout or sign-off fails and never writes views of a failed design.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - Layout
-     - ``psv_top.gds`` with the eight partitions merged, ``psv_top.lef``
-   * - Timing
-     - ``psv_top_SS.lib``, ``psv_top_TT.lib``, ``psv_top_FF.lib``, one corner per file
-   * - Netlist
-     - ``psv_top.v`` and ``psv_warp.v``
-   * - Parasitics
-     - ``psv_top_SS.spef`` and the partition's ``psv_warp_SS.spef``
-   * - Constraints
-     - ``psv_top_func.sdc``, ``psv_top_shift.sdc``
+     - Files in ``build/handoff/``
+   * - Layout of the block, partitions merged
+     - ``psv_top.gds``
+   * - Abstract of the block
+     - ``psv_top.lef``
+   * - Timing of the block
+     - ``psv_top_SS.lib``, ``psv_top_TT.lib``, ``psv_top_FF.lib``
+   * - Partition
+     - ``psv_warp.lef``, ``psv_warp.gds``, ``psv_warp_SS.lib``, ``psv_warp_TT.lib``,
+       ``psv_warp_FF.lib``
+   * - Final netlists with scan
+     - ``psv_top.v`` (the partitions as instances) and ``psv_warp.v``
+   * - Parasitics of every sign-off corner
+     - ``psv_top_SS.spef`` to ``psv_top_FF.spef``, ``psv_warp_SS.spef`` to ``psv_warp_FF.spef``
+   * - Constraints, one file for each level, mode and corner
+     - ``psv_top_func_SS.sdc`` to ``psv_top_shift_FF.sdc``, ``psv_warp_func_SS.sdc`` to
+       ``psv_warp_shift_FF.sdc``
+   * - Tables for these notes
+     - ``outline.csv``, ``pins.csv``, ``pin_groups.csv``, ``partitions.csv``,
+       ``bumps.csv``, ``power.csv``, ``clock_arrival.csv``, ``sdc_timing.csv``,
+       ``scan_chains.csv``, ``vt_mix.txt``, ``vt_mix.csv``, ``slvt.txt``,
+       ``throughput.csv``
+   * - File list with sizes and SHA-256 checksums
+     - ``manifest.csv``
 
-The SRAM model ``fakeram_256x128`` has a typical Liberty view only. Every timing figure
-that depends on it is an estimate, and the constraints derate the macro by 10% for
-that reason.
+``make handoff`` gathers the same views from the current builds and the last sign-off
+runs. Either way the GDS, the partition's views, both DEFs and the constraints that the
+SDC files are written from are checked to be the files that sign-off judged. The SPEF
+files are sign-off's own extraction. The kit has one set of extraction rules, so a
+level's three SPEF files are the same. The GDS holds the eight partitions with their
+cells, and the 64 SRAM cells ``fakeram_256x128`` stay empty, because the kit has no
+layout for them.
 
-Clocks and resets
------------------
+Outline and partitions
+----------------------
 
-``clk`` (``core_clk``) runs at 1.111 ns and ``hclk`` (``fabric_clk``) at 2.5 ns, and the
-two are asynchronous. Keep both clocks running while a reset is asserted. Each reset
-must stay low for at least 10 ns. The block synchronizes both resets itself, so you can
-drive them from any domain. In scan shift both clocks run at 10 ns with ``scan_en``
-high.
+The outline is a rectangle with the notch cut from its northeast corner, where the
+feature buffer's SRAM bank is placed. ``outline.csv`` lists its six corners from the
+origin. At the third pass they were (0, 0), (0, 484.92), (473.04, 484.92),
+(473.04, 334.8), (710.208, 334.8) and (710.208, 0) um *(third pass)*.
 
-Streams and bus
----------------
+Note that ``psv_top.lef`` gives the bounding box as the block's size, and its
+obstructions cover the notch on every layer. Cut the notch out of the abstract, or
+place the SRAM bank against the GDS outline, before you abut it.
 
-The feature buffer abuts the notch and has 390 ps of each cycle outside the block, in
-both directions. The voxel link has 500 ps outside, and the AHB-Lite port 1.25 ns of
-the 2.5 ns cycle. Budgets count from the mean clock arrival at the block's port
-registers. Every input assumes a BUFx4 driver and every output a 10 fF load.
+The partitions stand in three rows. Partition n sits in column n mod 3 of row n / 3, so
+``u_warp0`` is at the southwest corner and row 2 holds ``u_warp6`` and ``u_warp7`` west
+of the notch. Row 0 is placed MY and rows 1 and 2 R180, so that rows 0 and 1 face the
+hub strip between them. ``partitions.csv`` gives each instance's origin, orientation
+and box.
+
+Ports
+-----
+
+Every signal pin lies on the block's edge. ``pins.csv`` lists each pin with its layer,
+centre and edge, and ``pin_groups.csv`` gives each group of a bus with its bits, edge,
+layers and span along the edge. The edges are named by the side that they face, and
+the notch's two inner edges are ``notch north`` (its floor) and ``notch east`` (its
+wall).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``feat0`` to ``feat5`` streams
+     - notch north
+     - M5, M7
+   * - ``feat6`` and ``feat7`` streams
+     - notch east
+     - M4, M6
+   * - ``vox_valid``, ``vox_data``, ``vox_ready``
+     - west, within the hub strip's height
+     - M4, M6
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite, ``scan_en``
+     - south, around the channel between columns 1 and 2
+     - M5, M7
+   * - ``scan_in`` and ``scan_out`` of the partitions
+     - south, under each column
+     - M5, M7
+   * - ``scan_in`` and ``scan_out`` 192 to 215 (the hub's chains)
+     - south, beside the AHB-Lite ports
+     - M5, M7
+   * - ``VDD``, ``VSS``
+     - the M9 straps over the block
+     - M9
 
 Power
 -----
 
-The top's grid runs on M8 and M9 and takes power from bumps on M9. Each partition's
-grid ends on M5, where the top joins it. The specification shares the 2.5% static
-drop limit as 1.5% at the top and 1.0% in each partition. The top was signed off with a
-16 um bump for each rail every 40 um in both directions, the ground array offset by
-half a pitch, on the M9 straps (1.9 um wide at a 6 um pitch). Place the bumps on that
-plan, because the drop has less than a tenth of a percent in hand. The feed points that
-sign-off takes are in ``signoff/psv_top.toml``.
+The block's grid runs on M8 and M9 over the partitions and takes power from bumps on
+M9. Each partition's grid ends on M5, where the top's straps join it. The static drop
+limit of 2.5% per rail is shared as 1.5% at the top and 1.0% in each partition.
+
+Place a 16 um bump for each rail every 40 um in both directions, with the ground array
+offset by half a pitch and the first VDD bump 10 um from the origin in both directions.
+The M9 straps are 1.9 um wide at a 6 um pitch, so each bump covers two or three straps
+of its net. ``bumps.csv`` lists every bump centre with the number of feed points under
+it, which sign-off took on the straps at 4 um steps. The release run checks that each
+rail has as many feed points there as in the sign-off configuration.
+
+``power.csv`` gives each rail's bumps, feed points, current and worst drop. At the
+third pass each rail carried 498.6 mA at 0.7 V, for 349 mW on the workload at TT, and
+the drop was 1.35% on VDD and 1.44% on VSS, besides the partition's own 0.35%
+*(third pass)*. The drop has less than a tenth of a percent in hand, so keep to the bump
+plan.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (``core_clk``) runs at 1.111 ns and ``hclk`` (``fabric_clk``) at 2.5 ns in
+``func``, and both at 10 ns in ``shift``. The two are asynchronous. Every input assumes
+a BUFx4_ASAP7_75t_R driver and every output a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block in ``func``
+   * - Feature streams
+     - 390 ps in and out
+   * - Voxel link
+     - 500 ps in and out
+   * - AHB-Lite
+     - 1.25 ns in and out
+   * - Scan ports
+     - 20% of the period in every mode
+   * - Every port in ``shift``
+     - 20% of the 10 ns period
+
+Each budget counts from the mean clock arrival at the block's registers, so the
+budgets hold when your clock reaches the registers outside the block at that time.
+``clock_arrival.csv`` gives the mean at each corner, which is the same in both modes.
+At SS it was 637.2 ps on ``clk`` and 178.3 ps on ``hclk``, and at FF 396.3 ps and
+103.4 ps *(third pass)*.
+
+The hand-off SDC files need neither the sign-off installation nor its helper. Sign-off
+times each budget against one register whose arrival is nearest the mean at every
+corner (the reference register). The hand-off files were read in a session on the final
+database with propagated clocks and sign-off's parasitics, and every delay was written
+out as a number in ps counted from the clock edge at the clock port. Each input delay
+adds the reference register's late arrival for ``-max`` and its early arrival for
+``-min``, and each output delay takes off the early arrival for ``-max`` and the late
+arrival for ``-min``. The header of each file and ``clock_arrival.csv`` name the
+register and give both arrivals. The files set ``set_units -time ps -capacitance fF``,
+so a session in other units warns when it reads them.
+
+The release run checks each file for left-over Tcl and the sign-off helper, reads it
+back in a fresh session on the hand-off netlist, and compares what was read with the
+file. Note that a number cannot carry the clock reconvergence credit that sign-off
+gives between the reference register and the register behind an output. Output paths
+therefore read tighter in these files than at sign-off. ``sdc_timing.csv`` gives the
+worst port slack of each file with both readings. At the third pass the top's outputs
+read -3.3 ps for setup at SS and -6.8 ps for hold at FF, where sign-off had +24.8 ps and
++3.2 ps, and inputs read the same in both *(third pass)*.
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low and may fall at any time.
+Each must stay low for at least 10 ns, which is 9 core cycles and 4 fabric cycles, with
+both clocks running. The block synchronizes both resets itself, so you can drive them
+from any domain. Inside the block each raw reset reaches only its synchronizers, within
+one core period.
 
 Scan
 ----
 
-The top has 216 scan chains, 24 for each partition and 24 of its own, the last of them
-on ``hclk``. Each column's partition chains leave the south edge under that column, and
-the top's own chains beside the AHB-Lite ports. Scan ports have 20% of the period
-outside the block in every mode.
+The block has 216 chains. Bits 24 i to 24 i + 23 belong to partition i, and bits 192 to
+215 to the hub. Every chain but chain 215 is clocked by ``clk``, and chain 215 by
+``hclk``. No chain inverts. ``scan_chains.csv`` gives each chain's ports, length and
+clock, as traced through the final netlists. At the third pass the partitions' chains
+held 241 or 242 flops, the hub's core chains 278 or 279 and chain 215 136, which is
+52,830 scan flops *(third pass)*.
 
-Vt mix
-------
+To shift, hold ``scan_en`` high, run ``clk`` and ``hclk`` at the ``shift`` period of
+10 ns or slower, drive ``scan_in`` and sample ``scan_out``. A chain's first bit appears
+after as many cycles as the chain has flops. The project's scan check shifts every
+chain of the final netlists this way, with both clocks from one 10 ns source and every
+other input low.
 
-The design uses RVT and LVT cells only. Flops, clock buffers, taps and fill are LVT,
-and the rest is mixed by timing. A check counts SLVT instances in every netlist, DEF
-and GDS of both levels and fails on any. The current mix is listed in the README
-with the run that measured it.
+Threshold voltages
+------------------
+
+The block uses RVT and LVT cells only. ``vt_mix.txt`` gives each level's cell count
+and area by threshold voltage and by class, from the final netlists, with taps and fill
+from the final DEFs and areas from the kit's LEF. Flops are the cells with a clock pin
+other than clock gates. The clock tree is every cell that the clock ports reach through
+buffers, inverters and clock gates, which at the top includes the partitions' clock
+delay buffers. Hold buffers are the instances named ``hold`` and a number. At the third
+pass the top's own cells were 41.4% RVT and 58.6% LVT by count, and the partition's
+52.4% and 47.6% *(third pass)*. The SLVT row reads 0 in both levels. ``slvt.txt`` gives
+the SLVT count of every netlist, DEF, GDS, abstract and Liberty of both levels, and the
+run fails on any.
+
+Throughput
+----------
+
+Sign-off runs the bench's workload on the final top netlist as well as on the RTL.
+``throughput.csv`` gives the ``FIGURE`` lines of each run. At the third pass every
+gate-level run and the RTL run printed 0.9393 voxels per cycle, 32,705 cycles for
+30,720 voxels at 16 lanes *(third pass)*. Note that the gate-level runs have no cell
+delays, so they show that the netlist keeps the RTL's cycle behaviour and say nothing
+about timing.
+
+Estimates
+---------
+
+The SRAM model ``fakeram_256x128`` has a typical Liberty view only, and the partition's
+constraints derate it by 10% for that reason. Every figure that rests on that view is
+therefore an estimate:
+
+- the partition's paths into and out of its SRAMs at SS and FF, and so the timing
+  views ``psv_warp_SS.lib`` and ``psv_warp_FF.lib``;
+- the top's timing through the partitions, and ``psv_top_SS.lib`` and ``psv_top_FF.lib``;
+- the SRAMs' share of the power and of each rail's current and drop.
+
+Because the kit has no SRAM layout, the SRAM cells in the GDS are empty, and nothing
+inside their footprints has been checked for design rules or connectivity.
+
+What is open
+------------
+
+- The layout is being redone with a taller partition and a relaid top. Every table in
+  ``build/handoff/`` comes from the release run on that layout, and the figures marked
+  *(third pass)* will change.
+- The partition's routed utilization was 54.7% against the planned 52% *(third pass)*.
+- ``psv_top.lef`` covers the notch with obstructions.
+- The hand-off SDC files lose the reconvergence credit on output paths, and the top's
+  outputs read slightly negative in them, as given under Clocks and port budgets.
