@@ -30,31 +30,28 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# The top takes 75% of the period on each side of every port. The hub launches every
-# functional input from a register, so an input arrives no earlier than that register's
-# clock-to-output, 26.8 ps at FF at its smallest slew and load, or 25 ps with the early
-# derate. Outputs and scan ports keep a minimum of 0. The top times its half of each
-# hold check from this block's views.
+# The top takes 75% of the period on each side of every port. Minimum delays are 0,
+# because the hub's registers sit on the same tree and their clock-to-output covers the
+# skew between them. The top times its half of each hold check from this block's views.
 set budget [expr {0.75 * $period}]
-set launch_min 25
 
 # reset and hold trees
 set_input_delay {*}$outside -max $budget [get_ports {rst_n hold}]
-set_input_delay {*}$outside -min $launch_min [get_ports {rst_n hold}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n hold}]
 
 # issue bus
 set_input_delay {*}$outside -max $budget [get_ports {iss_*}]
-set_input_delay {*}$outside -min $launch_min [get_ports {iss_*}]
+set_input_delay {*}$outside -min 0 [get_ports {iss_*}]
 
 # configuration bus
 set_input_delay {*}$outside -max $budget [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min $launch_min [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rdata[*]}]
 
 # feature stream
 set_input_delay {*}$outside -max $budget [get_ports {feat_valid feat_data[*]}]
-set_input_delay {*}$outside -min $launch_min [get_ports {feat_valid feat_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {feat_valid feat_data[*]}]
 set_output_delay {*}$outside -max $budget [get_ports feat_ready]
 set_output_delay {*}$outside -min 0 [get_ports feat_ready]
 

@@ -303,8 +303,8 @@ Partition
   of its tracks. Four pairs give a 221.184 um core width. The height follows from 52%
   of the routed cells, taps and macros over the core. The routed cell area is the
   scan netlist's cell area plus the growth that the clock tree, repair and hold
-  buffers brought on the last routed run: 11.7% (4,337.3 to 4,842.8 um2, in the run
-  with the chains ordered by clock arrival, ``runs/psv_warp_hold.rst``). That gives
+  buffers brought in the last routed trial of the flow: 12.0% (4,337.3 to 4,859.4 um2,
+  ``runs/hold_buffers.rst``). That gives
   522 rows, 140.94 um, and with 2.16 um margins on the north, west and east sides a
   die of 225.504 by 143.1 um (32,270 um2, inside the 33,000 um2 goal). The macros stand
   on the south die edge, because a margin below them became the only horizontal route
@@ -367,12 +367,6 @@ is registered within a few gates of its pin. The first partition budget gives th
 75% of the period on each side, so the partition keeps 25% (278 ps) from its pin to its
 first register and from its last register to its pin.
 
-The hub launches every functional partition input from a register, so the partition's
-minimum input delay on those pins is 25 ps, the smallest clock-to-output of the hub's
-scan flop at FF (26.8 ps) with the early derate. Outputs and scan ports keep a minimum
-of 0. The top's sign-off times each of these hold checks against the partition's
-views. With a minimum of 0 the partition padded about 200 port registers with some
-1,000 hold buffers for a launch that cannot come that early.
 
 Power
 -----

@@ -3,10 +3,10 @@
 # floorplan
 # Utilization counts the routed database's cells, taps and macros over the
 # core. The clock tree, repair and hold buffers grew the scan netlist's 4,337.3 um2
-# of cells by 11.7% to the 4,842.8 um2 of the last routed run, with the chains
-# ordered by clock arrival (runs/psv_warp_hold.rst).
+# of cells by 12.0% to 4,859.4 um2 in the last routed trial of this flow
+# (runs/hold_buffers.rst).
 set utilization 0.52
-set routed_growth 0.117
+set routed_growth 0.120
 set site_name asap7sc7p5t
 set macro_master fakeram_256x128
 # Each pin channel carries the 534 signal pins of its pair north on M3 and M5
