@@ -25,7 +25,9 @@ specification now carries and the testbench run that covers it. Run names are th
        cycle before the late hold reaches the capture register and the stages after
        it. No macro is read while the request stage is frozen. The FIFO threshold
        counts the extra cycle.
-     - ``backpressure``
+     - ``backpressure``; ``rowend`` (link stalls placed from the lane count in ID, so that
+       the early hold rises as the strip's last pixel is issued. At 8 lanes it cannot rise
+       on that cycle, and the stalls raise it one cycle either side.)
    * - R2
      - A bridge whose halves were reset by one reset each lost or repeated a write
        after a core reset alone, and wrote zeros after a fabric reset alone.
@@ -46,7 +48,8 @@ specification now carries and the testbench run that covers it. Run names are th
      - serious
      - A row-change marker travels with the last pixel, and the slot is handed back
        when it has passed the macro-choice stage.
-     - ``edges`` (clamps to the window's first row at row ends, streams always valid)
+     - ``edges``, ``rowend`` (clamps to the window's first row at row ends, streams always
+       valid)
    * - R5
      - Start, strip and plane settings in the fabric domain were lost or changed by a
        reset of one domain and were sampled across the crossing without a synchronizer.

@@ -11,6 +11,8 @@ module psv_tb;
   localparam int MAX_PLANES = 24;
   localparam real FABRIC_PERIOD = 2.5;
   localparam real RESET_NS = 10.0;
+  localparam int ISSUE_TO_VALID = 25;
+  localparam int HOLD_THRESHOLD = 5;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -296,6 +298,15 @@ module psv_tb;
   logic [255:0] stall_data = '0;
   int sink_core_resets = 0;
 
+  // Link stall record
+  longint transfer_cycle = 0;
+  int transfer_spacing = 0;
+  int stall_index = -1;
+  int stall_spacing = 0;
+  int stall_gap = 0;
+  int stall_edges = 0;
+  bit stall_over = 1'b0;
+
   function automatic int case_index(input int index);
     int row_voxels = run_planes * 160;
     int j = index / row_voxels;
@@ -377,6 +388,9 @@ module psv_tb;
         if (checks_on) fail($sformatf("voxel transferred outside a strip (%0d of %0d)", vox_count, vox_total));
       end else begin
         check_voxel(vox_count);
+        if (stall_edges > 0) stall_over = 1'b1;
+        transfer_spacing = int'(core_cycle - transfer_cycle);
+        transfer_cycle = core_cycle;
         vox_count++;
         if (vox_count == vox_total) begin
           vox_open = 1'b0;
@@ -387,6 +401,14 @@ module psv_tb;
       end
     end else if (vox_open) begin
       idle_cycles++;
+      if (sample_vox_valid === 1'b1 && !reset_seen && !stall_over) begin
+        if (stall_edges == 0) begin
+          stall_index = vox_count;
+          stall_spacing = transfer_spacing;
+          stall_gap = int'(core_cycle - transfer_cycle);
+        end
+        stall_edges++;
+      end
       if (idle_cycles == 40000) begin
         fail($sformatf("no voxel for 40000 cycles at voxel %0d of %0d", vox_count, vox_total));
         $finish;
@@ -576,6 +598,10 @@ module psv_tb;
     vox_total = planes * PLANE_VOXELS;
     strip_finished = 1'b0;
     idle_cycles = 0;
+    stall_index = -1;
+    stall_edges = 0;
+    stall_over = 1'b0;
+    transfer_spacing = 0;
     vox_open = 1'b1;
     access(1'b1, CTRL, 32'h1, 3'd2, OKAY, x);
     start_cycle = core_cycle;
@@ -704,22 +730,70 @@ module psv_tb;
 
   // Row-end clamps with the streams always valid and holds at row ends
   task automatic test_rowend();
+    int pixel_cycles;
+    int offset;
+    bit hold_at = 1'b0;
+    bit hold_before = 1'b0;
+    bit hold_after = 1'b0;
     load_case("edges", "feat_random", BEATS);
     feat_mode = 1;
     ready_mode = 2;
     program_case(2, 1'b1);
     run_strip(2, 1'b0);
 
-    // Stall the link just before the strip's end at several leads
-    // At 16 lanes a lead of 32 voxels raises the early hold in the cycle after the last pixel is issued.
+    // Stall the link just before the strip's end, at the leads that raise the early hold
+    // within one pixel of the last issue
     ready_mode = 3;
     reg_write(PLANES, 1);
-    for (int lead = 31; lead <= 33; lead++) begin
+    pixel_cycles = lanes == 8 ? 2 : 1;
+    for (int lead = 1; lead <= 64; lead++) begin
+      offset = hold_offset(lead, pixel_cycles);
+      if (offset > pixel_cycles || offset < -pixel_cycles) continue;
       end_lead = lead;
       ready_span = 24;
       $display("[%0t ps] stall %0d voxels before the strip's end", $time, end_lead);
       run_strip(1, 1'b0);
+      check_end_stall(lead, pixel_cycles, hold_at, hold_before, hold_after);
     end
+
+    // With 8 lanes a pixel is issued every second cycle, and the voxels of an output row set
+    // the hold only on the cycles between that row's issues, so no stall reaches the last
+    // issue itself. The nearest stalls must then raise the hold one cycle before it and one
+    // cycle after it.
+    if (!(hold_before && hold_after))
+      fail($sformatf("no stall raised the early hold at the strip's last issue at %0d lanes", lanes));
+    else if (hold_at)
+      $display("[%0t ps] early hold reached the last issue at %0d lanes", $time, lanes);
+    else
+      $display("[%0t ps] early hold reached one cycle either side of the last issue at %0d lanes", $time, lanes);
+  endtask
+
+  // Cycles from the strip's last issue to the early hold, for a link stall at the voxel
+  // lead places before the strip's end. The write of the fifth voxel behind the stalled one
+  // sets the hold source, and the early hold follows two edges later, on the edge at which
+  // that voxel would have been transferred without the stall. A voxel is transferred
+  // ISSUE_TO_VALID + 1 cycles after its issue at 16 lanes, and one cycle later at 8 lanes,
+  // where it leaves after the pixel's second cycle in the lanes.
+  function automatic int hold_offset(input int lead, input int pixel_cycles);
+    return (HOLD_THRESHOLD + 1 - lead) * pixel_cycles + ISSUE_TO_VALID + pixel_cycles;
+  endfunction
+
+  // Check the stall as the link saw it and place the early hold
+  task automatic check_end_stall(input int lead, input int pixel_cycles,
+                                 inout bit hold_at, inout bit hold_before, inout bit hold_after);
+    int offset;
+    if (stall_spacing != pixel_cycles)
+      fail($sformatf("voxels %0d cycles apart before the stall, %0d lanes in ID", stall_spacing, lanes));
+    if (stall_index != vox_total - lead || stall_gap != stall_spacing || stall_edges < HOLD_THRESHOLD * stall_spacing) begin
+      fail($sformatf("stall %0d voxels before the end held voxel %0d for %0d cycles, %0d cycles after the last transfer",
+                     lead, stall_index, stall_edges, stall_gap));
+      return;
+    end
+    offset = hold_offset(lead, stall_spacing);
+    $display("[%0t ps] early hold %0d cycles after the last issue, voxels %0d cycles apart", $time, offset, stall_spacing);
+    if (offset == 0) hold_at = 1'b1;
+    if (offset >= 0 && offset < stall_spacing) hold_after = 1'b1;
+    if (offset <= 0 && offset > -stall_spacing) hold_before = 1'b1;
   endtask
 
   // Extreme values
