@@ -3,7 +3,8 @@
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Class of the pins that a buffer's chain ends on
+# Class of the pins that a buffer's chain ends on, through hold buffers and
+# repeaters
 proc hold_sinks {net} {
   set classes {}
   foreach iterm [$net getITerms] {
@@ -13,7 +14,7 @@ proc hold_sinks {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set name [$master getName]
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match BUF* $name] || [string match HB* $name]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend classes {*}[hold_sinks [$out getNet]]

@@ -64,7 +64,10 @@ step scan-shift-top make scan-shift SCAN_SHIFT_DESIGN=psv_top SCAN_SHIFT_DB=buil
 step x-after-reset make x-after-reset
 step flat-timing make flat-timing
 step targets make targets
+step floorplan-warp make psv_warp-check-floorplan
 step floorplan-top make psv_top-check-floorplan
+step hold-buffers-warp make hold-buffers HOLD_BUFFERS_DB=build/psv_warp/final.odb
+step hold-buffers-top make hold-buffers HOLD_BUFFERS_DB=build/psv_top/final.odb
 step slvt python3 scripts/count_slvt.py build/psv_warp/synth/psv_warp.v build/psv_warp/final.v build/psv_warp/final.def build/psv_warp/final.gds \
   build/psv_top/synth/psv_top.v build/psv_top/final.v build/psv_top/final.def build/psv_top/final.gds
 

@@ -51,7 +51,37 @@ write_timing_model -library_name psv_top_$corner -cell_name psv_top $view_dir/ps
 puts "views: psv_top_$corner.lib written"
 
 # Write the abstract once, from the slow session
+# The abstract's obstructions cover the whole bounding box, notch included, so
+# each is cut into the part below the notch and the part west of it.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/psv_top.lef
-  puts "views: psv_top.lef written"
+  set lef $view_dir/psv_top.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set block [ord::get_db_block]
+  set notch_x [[odb::dbDoubleProperty_find $block notch_x] getValue]
+  set notch_y [[odb::dbDoubleProperty_find $block notch_y] getValue]
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax]) / [$block getDbUnitsPerMicron]}]
+  set height [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set cut 0
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\s*)RECT\s+0\s+0\s+([0-9.]+)\s+([0-9.]+)\s*;} $line -> indent x y] &&
+        abs($x - $width) < 1e-3 && abs($y - $height) < 1e-3} {
+      lappend lines [format "%sRECT 0 0 %.3f %.3f ;" $indent $width $notch_y]
+      lappend lines [format "%sRECT 0 %.3f %.3f %.3f ;" $indent $notch_y $notch_x $height]
+      incr cut
+    } else {
+      lappend lines $line
+    }
+  }
+  if {$cut == 0} {
+    error "views: no whole-die obstruction found in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  puts [format "views: psv_top.lef written, %d obstructions cut at the notch (%.3f, %.3f)" $cut $notch_x $notch_y]
 }
