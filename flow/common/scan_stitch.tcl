@@ -204,9 +204,37 @@ proc scan_trace_chain {block in_name} {
       lappend flops $flop
       set net [[$flop findITerm QN] getNet]
     } else {
-      return [list $flops $head_net $first $net]
+      return [list $flops $head_net [scan_tail_cut $net] $net]
     }
   }
+}
+
+# The hop on the way from the last QN to the scan output port at which the
+# chain's end can move: the first repeater input, or the port, behind which
+# every net carries the scan path alone. A repeater that also drives logic
+# must stay on the flop that it serves.
+proc scan_tail_cut {net} {
+  set hops {}
+  while {1} {
+    lassign [scan_next $net] first kind
+    if {$kind ne "port"} {
+      error "scan: no path to a scan output from net [$net getName]"
+    }
+    lappend hops $first
+    if {[scan_is_port $first]} {
+      break
+    }
+    set net [[scan_repeater_output [$first getInst]] getNet]
+  }
+  set cut [lindex $hops end]
+  for {set index [expr {[llength $hops] - 2}]} {$index >= 0} {incr index -1} {
+    set output [[scan_repeater_output [[lindex $hops $index] getInst]] getNet]
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] != 2} {
+      break
+    }
+    set cut [lindex $hops $index]
+  }
+  return $cut
 }
 
 # The SI pin reached from a net through repeaters
@@ -338,8 +366,12 @@ proc scan_order_by_clock {chains in_port out_port arrivals {first 0} {sync_last 
       set previous [[$flop findITerm QN] getNet]
     }
     if {$previous ne $tail_net} {
-      $tail disconnect
-      $tail connect $previous
+      if {[scan_is_port $tail]} {
+        scan_port_buffer $block $tail $previous
+      } else {
+        $tail disconnect
+        $tail connect $previous
+      }
     }
     incr moved [llength $ordered]
   }
@@ -408,4 +440,23 @@ proc scan_matches_any {name patterns} {
     }
   }
   return 0
+}
+
+# Drive a scan output port from a net through a buffer of its own at the pin
+proc scan_port_buffer {block bterm net} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set name "scan_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc scan_is_port {object} {
+  return [string match "*dbBTerm*" $object]
 }

@@ -29,6 +29,30 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "psv_top: $port_buffers input ports buffered"
+
+# Buffer the outputs that a logic cell drives straight to its port, where no
+# buffer or inverter stands at the pin
+# Placement's repair buffers most outputs for their long wires, but left
+# vox_valid on the NOR2 of the FIFO beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1 || [regexp {^(BUF|INV|HB)} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [um $x] [um $y]] -buffer_name port_out -net_name port_out
+  incr port_buffers
+}
+puts "psv_top: $port_buffers output ports buffered"
 global_connect
 detailed_placement
 
