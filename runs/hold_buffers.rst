@@ -1,0 +1,164 @@
+Hold buffers cut at their causes
+================================
+
+The routed partition carried 5,641 hold buffers (449 um2), and they held it at 54.7%
+routed utilization against the planned 52%. The top carried 1,922. This record gives
+the causes that were found, the fixes that were kept and one that was tried and
+dropped, and the counts by class before and after. You count a layout's hold buffers
+with ``make hold-buffers HOLD_BUFFERS_DB=<final.odb>``
+(``scripts/hold_buffers.tcl``). Each buffer counts once, in the first class that its
+chain of hold buffers reaches: a scan input (SI), an SRAM pin, a partition pin at the
+top, an output port, a register whose D input comes from an input port through logic
+alone ("input"), and every other pin ("functional").
+
+Causes and fixes
+----------------
+
+Scan connections
+  Each chain was stitched by location after global placement, so consecutive flops
+  often hung on different leaves of the clock tree. A QN to SI connection has no logic,
+  so every ps by which the capturing flop's clock came later than the launching one
+  had to be paid in buffers (3,263 of them). After the tree is built, every chain is
+  now ordered again: its flops are grouped by the clock net at their CLK pin, the
+  groups run from the latest arrival at FF to the earliest, and each group is walked
+  nearest neighbour first (``scan_order_by_clock`` in
+  ``flow/common/scan_stitch.tcl``). A shift path then never launches from a clock
+  earlier than the one that captures it. The chains keep their lengths and ports, and
+  at the top no chain ends on a synchronizer's first stage. 574 clock groups in the
+  partition's 24 chains and 518 in the top's own 24.
+
+Padding beyond the miss
+  The router's hold repair keeps slack in hand at every end by default, also at ends
+  that meet the margin. At global route it put 1,086 buffers on 30 missing ends of the
+  partition. Hold repair now pads only the ends that miss its 5 ps margin, at every
+  stage of both levels, through the layout tool's hook in ``tools/``.
+
+Input port registers
+  About 200 registers take a partition input within a few gates of its pin. The
+  specification's budget lets an input arrive at the mean clock arrival with no
+  minimum delay, while the capture clock is late-derated by 5% over the whole tree,
+  with no common path to credit. Before repair these ends missed by up to 44 ps at FF
+  and 55 ps at SS. This is what remains, at about four buffers an end. A minimum
+  input delay of 25 ps, the hub register's clock-to-output, cut them by half in a
+  trial, but the specification bounds the partition's minimum input delay at 0, and
+  the sign-off's ``sdc`` check failed on it, so it was withdrawn. Clocking those
+  registers one tree level early (206 moved) saved 82 buffers and cost 4 ps of setup,
+  and was not kept either.
+
+Gated and free branches
+  The tree was checked for the imbalance between gated and free branches that the
+  ASAP7 notes warn of. At FF the leaf drivers of the 248 gated nets (5,505 flops) have a
+  mean arrival of 231.1 ps and those of the 14 free nets (281 flops) 234.0 ps, a spread
+  of 222 to 240 ps in all, so no balancing was added.
+
+Results
+-------
+
+Hold buffers by class in the final databases. "Before" is the signed-off layout of
+the third pass (partition of commit ``66a8cd6``, top built at ``b37204d``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+   * - Scan connections (SI)
+     - 3,263
+     - 161
+     - 1,302
+     - 61
+   * - SRAM pins
+     - 458
+     - 409
+     - 0
+     - 0
+   * - Partition pins
+     - 0
+     - 0
+     - 17
+     - 244
+   * - Output ports
+     - 144
+     - 0
+     - 0
+     - 6
+   * - Input port registers
+     - 789
+     - 823
+     - 16
+     - 10
+   * - Other functional paths
+     - 987
+     - 253
+     - 587
+     - 1,338
+   * - Total
+     - 5,641 (449.4 um2)
+     - 1,646 (136.3 um2)
+     - 1,922 (149.6 um2)
+     - 1,659 (140.6 um2)
+
+The partition's routed cells fell from 5,167.6 to 4,859.4 um2, and it was then
+sized for its routed area (``doc/plan.rst``, Floorplan): 225.504 by 143.1 um, 51.98%
+routed utilization. Its sign-off run (``build/signoff/psv_warp/report.json``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS psv_warp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - Before (``66a8cd6``)
+     - After
+   * - Hold buffers
+     - 5,641
+     - 1,646
+   * - Routed cell area, utilization
+     - 5,167.6 um2, 54.7%
+     - 4,859.4 um2, 51.98%
+   * - Die
+     - 225.504 by 138.51 um
+     - 225.504 by 143.1 um (32,270 um2)
+   * - Setup slack at SS, hold slack at FF
+     - +16.6 ps, +4.9 ps
+     - +9.6 ps, +3.9 ps
+   * - Power at TT
+     - 40.1 mW
+     - 39.8 mW
+
+At the top the scan class fell from 1,302 to 61. The functional class grew from 587
+to 1,338: 456 of the buffers next to a register stand at the D inputs of the
+reduction registers in ``u_reduce``, which capture the partitions' results. Their
+hold rests on the lead that each partition's clock pin keeps over the hub registers
+(345 to 361 ps at SS in this run), which the flow sets for setup. Why this class grew
+against the third pass was not traced further. These top figures are from the fourth
+layout pass built at commit ``df4f7e5``, whose sign-off failed as given below.
+
+What failed or was not done
+---------------------------
+
+* The top's fourth pass (built at ``df4f7e5``) failed its full sign-off run: 42
+  reduction registers' next states differed from the synthesized netlist (``equiv``,
+  ``rtl``), so the gate-level runs, ``power`` and ``ir`` failed with them, and
+  ``vox_valid`` had no buffer at its pin (``electrical``). The chain ordering had
+  moved a chain's end by a repeater that also drove logic. The 3_place database
+  passed ``equiv`` and 4_cts failed it; with the end moved only where the scan path
+  runs alone, 4_cts passed ``equiv`` again. ``drc``, ``lvs``, ``slack`` and the other
+  checks passed on that run, which read setup +7.7 ps and hold +2.7 ps at FF. The rebuilt top
+  has not been signed off.
+* A timing-only sign-off run of the layout with ``vox_valid`` buffered read setup
+  +12.2 ps and hold +4.2 ps at FF, 0.1 ps under the 4.3 ps to keep, so the top's final
+  hold margin is now 7 ps. That layout has not been rebuilt or signed off.
+
+* The 25 ps minimum input delay failed the partition's sign-off (``sdc``:
+  ``min at most 0``) and was withdrawn. That run's layout is not kept.
+* The partition's hold slack at FF is 1 ps lower than before (+3.9 ps), and its setup
+  slack at SS 7 ps lower.
+* The class of a buffer is that of the first pin its chain reaches through hold
+  buffers and repeaters; a buffer ahead of logic that feeds several classes counts
+  once.
