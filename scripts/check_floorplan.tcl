@@ -29,20 +29,30 @@ puts "check_floorplan: $::env(CHECK_DB)"
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Check utilization. The core is sized to a whole row above the target, and
-# placement repair may add up to 12% of the cell area (2 points) before the
-# tree and timing repair.
+# Check utilization. The core is sized for the routed target, so the placed
+# design stands below it by the growth still to come from the tree and the
+# repairs (routed_growth of the cell area), and placement repair may add up to
+# 2 points above it.
 set used 0.0
+set cells 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE_SPACER"} {
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set percent [expr {100.0 * $used / $core_area}]
-result utilization [expr {$percent >= 100 * $utilization - 0.5 && $percent <= 100 * $utilization + 2.0}] \
-  [format "%.2f%% of %.1f um2 (target %.0f%%, -0.5 to +2.0 points)" $percent $core_area [expr {100 * $utilization}]]
+set growth [expr {100.0 * $routed_growth * $cells / $core_area}]
+set low [expr {100 * $utilization - $growth - 0.5}]
+set high [expr {100 * $utilization + 2.0}]
+result utilization [expr {$percent >= $low && $percent <= $high}] \
+  [format "%.2f%% of %.1f um2 (routed target %.0f%%, %.1f points of growth to come; %.2f to %.2f)" \
+    $percent $core_area [expr {100 * $utilization}] $growth $low $high]
 
 # Check the macro row: four facing pairs on the south edge, on the grids
 set macros {}

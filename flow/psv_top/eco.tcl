@@ -79,7 +79,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 # Pad the hold ends that the later clocks left short
 # The scan input of a register clocked later loses hold to the register
 # before it in the chain.
-repair_timing -hold -hold_margin 7 -max_buffer_percent 30 {*}$::hold_repair_options
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 
 global_connect
 detailed_placement

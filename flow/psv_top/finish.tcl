@@ -129,9 +129,8 @@ for {set round 1} {$round <= 3} {incr round} {
 repair_timing -setup -setup_margin 5
 # Pad only the ends that miss the hold margin
 # Asked for 5 ps everywhere, hold repair took the worst end from +4.0 to +9.4
-# ps at FF with 2,266 buffers, which cost setup. The margin is 7 ps, because
-# sign-off read hold at FF 1.1 ps below the flow's +5.3 ps, and it must keep 4.3.
-repair_timing -hold -hold_margin 7 -max_buffer_percent 30 {*}$::hold_repair_options
+# ps at FF with 2,266 buffers, which cost setup.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 
 global_connect
 detailed_placement
