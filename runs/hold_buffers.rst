@@ -153,7 +153,10 @@ What failed or was not done
   has not been signed off.
 * A timing-only sign-off run of the layout with ``vox_valid`` buffered read setup
   +12.2 ps and hold +4.2 ps at FF, 0.1 ps under the 4.3 ps to keep, so the top's final
-  hold margin is now 7 ps. That layout has not been rebuilt or signed off.
+  hold margin was raised to 7 ps. The top rebuilt with every fix (commit ``c52cf36``)
+  then missed setup in the flow by 248 ps on ``feat6_ready``, from ``u_warp6``'s
+  ``feat_ready`` through eight repeaters and an AND gate to the notch, with either
+  hold margin, so the margin is back at 5 ps and that top was not signed off.
 
 * The 25 ps minimum input delay failed the partition's sign-off (``sdc``:
   ``min at most 0``) and was withdrawn. That run's layout is not kept.

@@ -28,8 +28,10 @@ The top is **not signed off** on the taller partition. Its fourth layout pass (b
 sign-off run on equivalence of 42 reduction registers, the gate-level runs, power and
 IR that follow from it, and an output port without a buffer. Both causes are fixed in
 the flow (a chain's end moved with a repeater that also drove logic, and `vox_valid`
-unbuffered), and the rebuilt clock stage passes equivalence, but the rebuilt top has not
-been through sign-off. The third pass's top (built at `b37204d`) was the last one signed
+unbuffered), and the rebuilt clock stage passes equivalence. The rebuilt top (commit
+`c52cf36`) misses setup in the flow by 248 ps on `feat6_ready`, from `u_warp6`'s
+`feat_ready` through eight repeaters and an AND gate to the notch, so it was not put
+through sign-off. The third pass's top (built at `b37204d`) was the last one signed
 off, on the old partition. `signoff/pending` lists what is open. Release 1.0 (`make
 release`) has not been run.
 
