@@ -117,7 +117,8 @@ proc report_stage {stage} {
 
 # Pull logic that repair left in a channel back into the hub strip
 # Repair places rebuilt and resized cells itself, and a few land in a channel
-# mouth, where the floorplan allows repeaters only.
+# mouth, where the floorplan allows repeaters only. The feature-ready gates
+# that placement put at the notch end of the channel stay there.
 proc pull_logic {} {
   set block [ord::get_db_block]
   set hub_low [[[$block findInst u_warp0] getBBox] yMax]
@@ -125,7 +126,8 @@ proc pull_logic {} {
   set pulled 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB|TAP|FILL|DECAP)} [$master getName]]} {
+    if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB|TAP|FILL|DECAP)} [$master getName]]
+        || [odb::dbIntProperty_find $inst port_gate] ne "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -92,6 +92,45 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Put the feature-ready gates at the notch end of the channel
+# Each feat<n>_ready is a partition's ready ANDed with the core reset's
+# synchronized level, which changes only at reset, and every feature port
+# lies on the notch's edges. The gates sat in the hub strip like all logic:
+# row 2's ready then ran from its pin along the channel between rows 1 and 2,
+# 150 um down the channel between columns 1 and 2 and back up again
+# (feat6_ready missed setup by 58 ps on the fourth pass's routed wires, after
+# 8 repeaters). At the channel's notch end each gate stands on its ready's way
+# to the port, for row 2 as for the ready pins on the hub strip, and the reset
+# level takes the long wire instead. The gates are marked, so that no later
+# step pulls them back.
+proc port_gate {block port} {
+  set net [[$block findBTerm $port] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set channel_y [[odb::dbDoubleProperty_find $block channel_y] getValue]
+set channel_end [[[$block findInst u_warp7] getBBox] xMax]
+foreach index {0 1 2 3 4 5 6 7} {
+  set gate [port_gate $block feat${index}_ready]
+  if {$gate eq "" || [[$gate getMaster] isSequential]} {
+    error "psv_top: no gate found for feat${index}_ready"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $gate setLocation [expr {$channel_end - [[$gate getMaster] getWidth] - 2 * $dbu}] [expr {round(($channel_y - 0.5) * $dbu)}]
+  odb::dbIntProperty_create $gate port_gate 1
+  puts "psv_top: [$gate getName] of feat${index}_ready put at the channel's notch end"
+}
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design -case_ports
@@ -119,7 +158,8 @@ proc pull_logic {block low high} {
   set pulled 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB)} [$master getName]]
+        || [odb::dbIntProperty_find $inst port_gate] ne "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
