@@ -8,6 +8,9 @@ if [ "${1:-}" = "--release" ]; then
   release=1
 fi
 
+# SIGNOFF_ARGS passes options to each sign-off run, such as -j 8 or --record
+signoff_args=${SIGNOFF_ARGS:-}
+
 out=build/release
 mkdir -p "$out"
 passed=0
@@ -48,13 +51,13 @@ stop_on_failure() {
 
 # Partition: layout, views and sign-off
 step warp-layout make psv_warp-views
-step warp-signoff signoff run signoff/psv_warp.toml
+step warp-signoff signoff run signoff/psv_warp.toml $signoff_args
 step warp-verdict verdict warp-signoff
 stop_on_failure "the partition"
 
 # Top: layout with the partition's views, GDS, views and sign-off
 step top-layout make psv_top-gds psv_top-views
-step top-signoff signoff run signoff/psv_top.toml
+step top-signoff signoff run signoff/psv_top.toml $signoff_args
 step top-verdict verdict top-signoff
 stop_on_failure "the top"
 

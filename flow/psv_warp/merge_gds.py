@@ -55,7 +55,10 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit(f"gds: {len(layout.top_cells())} top cells, expected {args.top} alone")
 
-    layout.write(args.out)
+    # Write no time stamps, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out}, {len(used)} cells, empty: {', '.join(empty) or 'none'}")
 
 
