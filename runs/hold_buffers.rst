@@ -65,14 +65,17 @@ the third pass (partition of commit ``66a8cd6``, top built at ``b37204d``).
      - Partition after
      - Top before
      - Top after
+     - Top, final layout
    * - Scan connections (SI)
      - 3,263
      - 161
      - 1,302
      - 61
+     - 34
    * - SRAM pins
      - 458
      - 409
+     - 0
      - 0
      - 0
    * - Partition pins
@@ -80,26 +83,31 @@ the third pass (partition of commit ``66a8cd6``, top built at ``b37204d``).
      - 0
      - 17
      - 244
+     - 8
    * - Output ports
      - 144
      - 0
      - 0
      - 6
+     - 0
    * - Input port registers
      - 789
      - 823
      - 16
      - 10
+     - 5
    * - Other functional paths
      - 987
      - 253
      - 587
      - 1,338
+     - 407
    * - Total
      - 5,641 (449.4 um2)
      - 1,646 (136.3 um2)
      - 1,922 (149.6 um2)
      - 1,659 (140.6 um2)
+     - 454 (39.5 um2)
 
 The partition's routed cells fell from 5,167.6 to 4,859.4 um2, and it was then
 sized for its routed area (``doc/plan.rst``, Floorplan): 225.504 by 143.1 um, 51.98%
@@ -136,8 +144,12 @@ to 1,338: 456 of the buffers next to a register stand at the D inputs of the
 reduction registers in ``u_reduce``, which capture the partitions' results. Their
 hold rests on the lead that each partition's clock pin keeps over the hub registers
 (345 to 361 ps at SS in this run), which the flow sets for setup. Why this class grew
-against the third pass was not traced further. These top figures are from the fourth
-layout pass built at commit ``df4f7e5``, whose sign-off failed as given below.
+against the third pass was not traced further. The "Top after" figures are from the
+fourth layout pass built at commit ``df4f7e5``, whose sign-off failed as given below.
+The last column is the top's final layout (built at ``acb0431`` and again, with the
+same DEF, by the release run at ``dc955c2``; ``runs/psv_top_fourth_pass.rst``), on
+which the functional class fell to 407; that fall came with the feature-ready gates'
+move to the notch and the rebuilt tree and was not traced to one cause.
 
 What failed or was not done
 ---------------------------
@@ -149,8 +161,8 @@ What failed or was not done
   moved a chain's end by a repeater that also drove logic. The 3_place database
   passed ``equiv`` and 4_cts failed it; with the end moved only where the scan path
   runs alone, 4_cts passed ``equiv`` again. ``drc``, ``lvs``, ``slack`` and the other
-  checks passed on that run, which read setup +7.7 ps and hold +2.7 ps at FF. The rebuilt top
-  has not been signed off.
+  checks passed on that run, which read setup +7.7 ps and hold +2.7 ps at FF. The top's
+  final layout and its sign-off are in ``runs/psv_top_fourth_pass.rst``.
 * A timing-only sign-off run of the layout with ``vox_valid`` buffered read setup
   +12.2 ps and hold +4.2 ps at FF, 0.1 ps under the 4.3 ps to keep, so the top's final
   hold margin was raised to 7 ps. The top rebuilt with every fix (commit ``c52cf36``)
