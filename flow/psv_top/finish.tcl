@@ -129,8 +129,12 @@ for {set round 1} {$round <= 3} {incr round} {
 repair_timing -setup -setup_margin 5
 # Pad only the ends that miss the hold margin
 # Asked for 5 ps everywhere, hold repair took the worst end from +4.0 to +9.4
-# ps at FF with 2,266 buffers, which cost setup.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
+# ps at FF with 2,266 buffers, which cost setup. Sign-off read the worst FF
+# hold ends of the layout built at acb0431 0.8 to 1.5 ps below this timing
+# (u_reduce square_sum[239] +4.27 against +5.10, u_warp7/feat_data[6] +4.27
+# against +5.74), so the margin here is 6.5 ps.
+set final_hold_margin 6.5
+repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 30 {*}$::hold_repair_options
 
 global_connect
 detailed_placement
