@@ -92,7 +92,7 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 pull_logic
 global_connect
-detailed_placement
+legalize_in_hub
 check_placement
 estimate_parasitics -placement
 read_constraints

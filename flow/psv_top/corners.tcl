@@ -118,7 +118,8 @@ proc report_stage {stage} {
 # Pull logic that repair left in a channel back into the hub strip
 # Repair places rebuilt and resized cells itself, and a few land in a channel
 # mouth, where the floorplan allows repeaters only. The feature-ready gates
-# that placement put at the notch end of the channel stay there.
+# that placement put at the strip's edge below the notch stay there.
+source [file dirname [info script]]/hub.tcl
 proc pull_logic {} {
   set block [ord::get_db_block]
   set hub_low [[[$block findInst u_warp0] getBBox] yMax]

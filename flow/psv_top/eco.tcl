@@ -82,7 +82,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 
 global_connect
-detailed_placement
+legalize_in_hub
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {

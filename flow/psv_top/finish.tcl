@@ -132,12 +132,14 @@ repair_timing -setup -setup_margin 5
 # ps at FF with 2,266 buffers, which cost setup. Sign-off read the worst FF
 # hold ends of the layout built at acb0431 0.8 to 1.5 ps below this timing
 # (u_reduce square_sum[239] +4.27 against +5.10, u_warp7/feat_data[6] +4.27
-# against +5.74), so the margin here is 6.5 ps.
-set final_hold_margin 6.5
+# against +5.74), and with the feature-ready gates in the hub strip up to
+# 3.8 ps below (u_warp7/feat_data[15] +4.0 against +7.8), so the margin here
+# is 8.5 ps.
+set final_hold_margin 8.5
 repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent 30 {*}$::hold_repair_options
 
 global_connect
-detailed_placement
+legalize_in_hub
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {

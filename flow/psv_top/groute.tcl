@@ -63,7 +63,7 @@ report_clock_arrivals
 repair_timing -setup -setup_margin 20
 pull_logic
 global_connect
-detailed_placement
+legalize_in_hub
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/hub.tcl
 load_stage 2_pdn
 read_constraints
 set block [ord::get_db_block]
@@ -92,17 +93,19 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Put the feature-ready gates at the notch end of the channel
+# Put the feature-ready gates at the hub strip's edge below the notch
 # Each feat<n>_ready is a partition's ready ANDed with the core reset's
 # synchronized level, which changes only at reset, and every feature port
-# lies on the notch's edges. The gates sat in the hub strip like all logic:
-# row 2's ready then ran from its pin along the channel between rows 1 and 2,
-# 150 um down the channel between columns 1 and 2 and back up again
+# lies on the notch's edges. Placed freely in the hub strip, row 2's ready ran
+# from its pin along the channel between rows 1 and 2, 150 um down the channel
+# between columns 1 and 2 to a gate far along the strip and back up again
 # (feat6_ready missed setup by 58 ps on the fourth pass's routed wires, after
-# 8 repeaters). At the channel's notch end each gate stands on its ready's way
-# to the port, for row 2 as for the ready pins on the hub strip, and the reset
-# level takes the long wire instead. The gates are marked, so that no later
-# step pulls them back.
+# 8 repeaters). Put at the channel's notch end, the gates met setup with
+# 163 ps to spare at SS, but the plan keeps every plain channel to repeaters.
+# So each gate stands at the hub strip's north edge, at the mouth of the
+# channel between columns 1 and 2, which leads straight up to the notch: on
+# the way to the port for the ready pins on the hub strip, and the shortest
+# detour for row 2's. The gates are marked, so that no later step moves them.
 proc port_gate {block port} {
   set net [[$block findBTerm $port] getNet]
   while 1 {
@@ -118,17 +121,18 @@ proc port_gate {block port} {
     set net [[$driver findITerm A] getNet]
   }
 }
-set channel_y [[odb::dbDoubleProperty_find $block channel_y] getValue]
 set channel_end [[[$block findInst u_warp7] getBBox] xMax]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 foreach index {0 1 2 3 4 5 6 7} {
   set gate [port_gate $block feat${index}_ready]
   if {$gate eq "" || [[$gate getMaster] isSequential]} {
     error "psv_top: no gate found for feat${index}_ready"
   }
   set dbu [$block getDbUnitsPerMicron]
-  $gate setLocation [expr {$channel_end - [[$gate getMaster] getWidth] - 2 * $dbu}] [expr {round(($channel_y - 0.5) * $dbu)}]
+  $gate setLocation [expr {$channel_end - [[$gate getMaster] getWidth] - 2 * $dbu}] [expr {$hub_high - 2 * $row_height}]
   odb::dbIntProperty_create $gate port_gate 1
-  puts "psv_top: [$gate getName] of feat${index}_ready put at the channel's notch end"
+  puts "psv_top: [$gate getName] of feat${index}_ready put at the hub strip's edge below the notch"
 }
 
 # Repair slew, load and fanout, then legalize
@@ -173,7 +177,7 @@ proc pull_logic {block low high} {
 }
 foreach round {1 2} {
   pull_logic $block $hub_low $hub_high
-  detailed_placement
+  legalize_in_hub
   estimate_parasitics -placement
   if {$round == 1} {
     repair_design -case_ports

@@ -53,7 +53,7 @@ $(PSV_TOP_BUILD)/2_pdn.odb: $(PSV_TOP_SCRIPTS)/pdn.tcl $(PSV_TOP_SCRIPTS)/bumps.
 psv_top-power-sources: $(PSV_TOP_BUILD)/2_pdn.odb
 	python3 scripts/power_sources.py --sources $(PSV_TOP_BUILD)/reports/power_sources.toml --config signoff/psv_top.toml
 
-$(PSV_TOP_BUILD)/3_place.odb: $(PSV_TOP_SCRIPTS)/place.tcl $(PSV_TOP_SCRIPTS)/scan.tcl flow/common/scan_stitch.tcl \
+$(PSV_TOP_BUILD)/3_place.odb: $(PSV_TOP_SCRIPTS)/place.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SCRIPTS)/scan.tcl flow/common/scan_stitch.tcl \
   $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
 	$(call psv_top_stage,place,3_place)
 
@@ -90,7 +90,7 @@ PSV_WARP_FAST_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_FF.lib)
 PSV_WARP_GDS ?= $(PSV_WARP_READY)/psv_warp.gds
 psv_top_corner_env = $(psv_top_env) FAST_LIB_FILES="$(LIB_FILES_FF)" PSV_WARP_FAST_LIBS="$(PSV_WARP_FAST_LIBS)" \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)"
-PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
+PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
 
 # Run one later stage script with its log, and show its timing lines
 define psv_top_late_stage
