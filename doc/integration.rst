@@ -9,11 +9,10 @@ The ports, registers and stream rules are in the interface document (Modena-PSV
 interface), and the sizes and budgets behind them in the specification (Modena-PSV
 specification).
 
-The layout is being redone with a taller partition, so most figures here live in the
-tables that the release run writes into ``build/handoff/``. A figure quoted below is
-marked *(third pass)* when it comes from the hand-off tables of the third layout pass,
-whose top was built at commit ``b37204d`` and signed off with its partition. Take the
-current value from the table that each section names.
+Figures marked *(third pass)* come from the hand-off tables of an earlier layout pass
+(top built at commit ``b37204d``) and were not rewritten for release 1.0; take the
+current value from the table in ``build/handoff/`` that each section names, which the
+release run of commit ``3a62f4f`` (tag ``v1.0``) wrote.
 
 Views
 -----
@@ -250,10 +249,7 @@ inside their footprints has been checked for design rules or connectivity.
 What is open
 ------------
 
-- The layout is being redone with a taller partition and a relaid top. Every table in
-  ``build/handoff/`` comes from the release run on that layout, and the figures marked
-  *(third pass)* will change.
-- The partition's routed utilization was 54.7% against the planned 52% *(third pass)*.
-- ``psv_top.lef`` covers the notch with obstructions.
+- Figures marked *(third pass)* in these notes were not updated from the release run's
+  tables; the tables are the reference.
 - The hand-off SDC files lose the reconvergence credit on output paths, and the top's
   outputs read slightly negative in them, as given under Clocks and port budgets.

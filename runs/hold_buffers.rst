@@ -65,16 +65,22 @@ the third pass (partition of commit ``66a8cd6``, top built at ``b37204d``).
      - Partition after
      - Top before
      - Top after
-     - Top, final layout
+     - Top at ``acb0431``
+     - Top at ``80a37bb``
+     - Top, final (``3a62f4f``)
    * - Scan connections (SI)
      - 3,263
      - 161
      - 1,302
      - 61
      - 34
+     - 46
+     - 118
    * - SRAM pins
      - 458
      - 409
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -84,11 +90,15 @@ the third pass (partition of commit ``66a8cd6``, top built at ``b37204d``).
      - 17
      - 244
      - 8
+     - 10
+     - 20
    * - Output ports
      - 144
      - 0
      - 0
      - 6
+     - 0
+     - 0
      - 0
    * - Input port registers
      - 789
@@ -96,18 +106,24 @@ the third pass (partition of commit ``66a8cd6``, top built at ``b37204d``).
      - 16
      - 10
      - 5
+     - 8
+     - 46
    * - Other functional paths
      - 987
      - 253
      - 587
      - 1,338
      - 407
+     - 423
+     - 690
    * - Total
      - 5,641 (449.4 um2)
      - 1,646 (136.3 um2)
      - 1,922 (149.6 um2)
      - 1,659 (140.6 um2)
      - 454 (39.5 um2)
+     - 487 (41.9 um2)
+     - 874 (73.7 um2)
 
 The partition's routed cells fell from 5,167.6 to 4,859.4 um2, and it was then
 sized for its routed area (``doc/plan.rst``, Floorplan): 225.504 by 143.1 um, 51.98%
@@ -146,10 +162,15 @@ hold rests on the lead that each partition's clock pin keeps over the hub regist
 (345 to 361 ps at SS in this run), which the flow sets for setup. Why this class grew
 against the third pass was not traced further. The "Top after" figures are from the
 fourth layout pass built at commit ``df4f7e5``, whose sign-off failed as given below.
-The last column is the top's final layout (built at ``acb0431`` and again, with the
-same DEF, by the release run at ``dc955c2``; ``runs/psv_top_fourth_pass.rst``), on
-which the functional class fell to 407; that fall came with the feature-ready gates'
-move to the notch and the rebuilt tree and was not traced to one cause.
+The column for ``acb0431`` is the layout with the feature-ready gates at the notch
+(``runs/psv_top_fourth_pass.rst``), on which the functional class fell to 407; that
+fall came with the gates' move and the rebuilt tree and was not traced to one cause.
+The layout of ``80a37bb`` is the same up to the routed database, and its final hold
+repair pads to 6.5 ps in place of 5 (33 more buffers). The last column is the top's
+final layout, with the feature-ready gates and all logic in the hub strip and the final
+hold repair at 8.5 ps, since sign-off read some FF hold ends up to 3.8 ps below the
+flow (``runs/psv_top_fourth_pass.rst``); the margin took the top's hold buffers from
+487 to 874.
 
 What failed or was not done
 ---------------------------

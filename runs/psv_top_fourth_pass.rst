@@ -27,23 +27,47 @@ Output port without a buffer
   sign-off's ``electrical`` check; the clock stage now buffers every output port that
   a logic cell drives with no buffer or inverter at the pin.
 
-Feature-ready gates at the notch
+Feature-ready gates
   Each ``feat<n>_ready`` is a partition's ready ANDed with the core reset's synchronized
   level. The gate sat in the hub strip like all logic, so row 2's ready ran from its pin
   along the channel between rows 1 and 2, 150 um down the channel between columns 1
   and 2 to the hub, and back up to its port on the notch's west edge. With the two fixes
   above, the rebuilt top (``c52cf36``) missed setup by 58.5 ps on ``feat6_ready`` on the
   routed wires; the repair on extracted wires then took the path's repeater chain out
-  (-423 ps) and could not buffer it again in place (-248.4 ps after repair). Placement
-  now puts the eight gates at the notch end of the channel between rows 1 and 2, where
-  every ready passes on its way to the notch, and the quasi-static reset level takes the
-  long wire; the gates are marked so that no later step pulls them back into the hub
-  strip (``flow/psv_top/place.tcl``).
+  (-423 ps) and could not buffer it again in place (-248.4 ps after repair). The layout
+  of ``acb0431`` put the eight gates at the notch end of the channel between rows 1 and
+  2 and met setup with 163 ps to spare on ``feat6_ready``, but the release run's
+  floorplan check then failed on them (``channel_cells``: 6 cells other than repeaters
+  outside the hub strip), since the plan keeps the plain channels to repeaters. The
+  gates now stand at the hub strip's north edge, at the mouth of the channel between
+  columns 1 and 2, which leads up to the notch, and are marked so that no later step
+  moves them (``flow/psv_top/place.tcl``).
+
+Logic cells in the channels
+  With the gates moved, the floorplan check failed again on two flops of the AHB
+  bridge and a rebuilt gate one row below the hub strip, in the mouth of the south
+  channel between columns 1 and 2: pulled to the strip's edge, the legalizer had put
+  them back into the channel where the strip is crowded. A check of the final database
+  with the same script found one more rebuilt gate in a channel. Every legalization
+  after a repair (placement, tree, global route, the repair on extracted wires and the
+  ECO) now legalizes once, moves any logic cell still outside the strip to its edge,
+  locks the other cells outside the strip, blocks all but the strip and legalizes
+  again, then undoes the blockages and locks; it stops the run if a logic cell is
+  still outside (``flow/psv_top/hub.tcl``).
 
 GDS time stamps
   The partition had been rebuilt with a byte-equal DEF, but its GDS carried a new time
   stamp, so the top's ``levels`` check found no partition sign-off run on that GDS. Both
   GDS merges now write no time stamps, and a rebuild gives the same bytes.
+
+Final hold margin
+  Sign-off read hold at FF +4.27 ps on the layout of ``acb0431``, under the 4.3 ps to
+  keep, at two ends that the flow's own timing put at +5.10 ps
+  (``u_reduce.square_sum[239]``) and +5.74 ps (``u_warp7/feat_data[6]``). With the
+  ready gates back in the hub strip, sign-off read ``u_warp7/feat_data[15]`` at +4.0 ps
+  where the flow had +7.8 ps. The final hold repair on the extracted wires
+  (``flow/psv_top/finish.tcl``) now pads to 8.5 ps in place of 5, which covers the 0.8
+  to 3.8 ps by which sign-off read those ends lower.
 
 Stage figures
 -------------
@@ -66,10 +90,20 @@ The hold column before the routed repair is read before hold repair.
      - 10.1 / -33.7
      - -15.4 / -3.8
      - 10.1 / 5.1
+   * - Built at ``80a37bb`` (final hold margin 6.5 ps)
+     - 10.1 / -33.7
+     - -15.4 / -3.8
+     - 10.2 / 6.6
+   * - Built at ``3a62f4f`` (gates and logic in the hub strip, margin 8.5 ps)
+     - 25.6 / -6.4
+     - 10.6 / -4.6
+     - 10.6 / 8.6
 
-The detailed router left no violation in either run. The layout of ``acb0431`` was
-rebuilt at ``dc955c2`` with the same DEF and netlist (SHA-256 equal); only the GDS
-changed, by its time stamps.
+The detailed router left no violation in any of these runs. The layout of ``80a37bb``
+is that of ``acb0431`` up to the routed database; only the repair on the extracted
+wires and what follows it differ. The layout of ``3a62f4f`` is the final one. The layout of ``acb0431`` was rebuilt at ``dc955c2``
+(by a release run that was cut off before the top's sign-off ended) with the same DEF
+and netlist (SHA-256 equal); only the GDS changed, by its time stamps.
 
 Sign-off
 --------
@@ -92,10 +126,47 @@ port skew 14.1 ps at FF, drc with no marker beyond the stock rules on 706 of 3,5
 windows, and lvs and routing clean. Its power figure, 28.4 mW, is the top's own logic
 alone, since the partitions' power counts only with a passing ``levels`` item.
 
+A timing-only run (``signoff run signoff/psv_top.toml --only slack``) on that layout and
+on the layout built at ``80a37bb`` read::
+
+   acb0431  figures: period_ns=1.111 setup_slack_ns=0.004267 hold_slack_ns=0.004273
+   80a37bb  figures: period_ns=1.111 setup_slack_ns=0.008486 hold_slack_ns=0.005615
+   3a62f4f  figures: period_ns=1.111 setup_slack_ns=0.008599 hold_slack_ns=0.007955
+
+On ``80a37bb`` the worst FF hold ends are ``u_reduce.square_sum[237]`` and two of
+``u_warp7``'s feature inputs, at +5.6 ps in both modes. The release run on ``80a37bb``
+gave SIGNOFF PASS at both levels (the top with 29 checks passed, decks included:
+setup +8.5 ps, hold +5.6 ps, 347.1 mW with the partitions, drc on 706 of 3,528
+windows in 3,012 s) and then stopped on the floorplan check above, before the
+hand-off. On ``3a62f4f`` the worst FF hold ends are ``u_reduce.square_sum[317]`` and
+``[316]``, at +8.0 and +8.4 ps.
+
 Hold buffers
 ------------
 
 ``make hold-buffers HOLD_BUFFERS_DB=build/psv_top/final.odb`` on the layout of
 ``acb0431``: 454 top-level hold buffers (39.5 um2), of which scan 34, partition pins 8,
 input-port registers 5 and other functional 407; the top built at ``c52cf36`` had
-1,659 and the third pass 1,922 (``runs/hold_buffers.rst``).
+1,659 and the third pass 1,922 (``runs/hold_buffers.rst``). On the layout of
+``80a37bb``, with the 6.5 ps final margin: 487 (41.9 um2), of which scan 46, partition
+pins 10, input-port registers 8 and other functional 423. On the final layout of
+``3a62f4f``, with the 8.5 ps margin: 874 (73.7 um2), of which scan 118, partition pins
+20, input-port registers 46 and other functional 690.
+
+Release run
+-----------
+
+``make release THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 10 --record"`` on a clean clone of
+``3a62f4f`` with an empty ``build/``: SIGNOFF PASS for ``psv_warp`` (28 checks) and
+``psv_top`` (29 checks), every own check passed, and the hand-off views were written::
+
+   figures: ... power_mw=346.92 period_ns=1.111 setup_slack_ns=0.008599 hold_slack_ns=0.007955 ...
+   SIGNOFF PASS psv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: failed steps: none
+   signoff: 21 passed, 0 failed
+
+The top's final DEF and GDS in that run were byte-equal to the layout that the
+timing-only run above judged. DRC with seeds 2 and 3 passed on the layout of
+``80a37bb`` (720 of 3,600 windows each, 241,953 stock markers in 16 rules not judged);
+a seed-2 run on the final layout was stopped for time and is not on record.
+

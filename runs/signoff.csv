@@ -2,20 +2,20 @@ name,figure,value
 psv_top,bench_cycles,32705
 psv_top,bench_lanes,16
 psv_top,bench_voxels_per_cycle,0.9393
-psv_top,cell_area_um2,5870.3
-psv_top,core_area_um2,332401
-psv_top,die_area_um2,344394
+psv_top,cell_area_um2,5842.59
+psv_top,core_area_um2,342038
+psv_top,die_area_um2,353982
 psv_top,excepted_endpoints,348
 psv_top,exceptions,14
-psv_top,hold_slack_ns,0.004345
+psv_top,hold_slack_ns,0.007955
 psv_top,max_delays_ns,11.111
 psv_top,period_ns,1.111
-psv_top,power_mw,349.009
-psv_top,setup_slack_ns,0.018331
-psv_top,synth_cells,22938
+psv_top,power_mw,346.919
+psv_top,setup_slack_ns,0.008599
+psv_top,synth_cells,22665
 psv_top,timed_endpoints,31224
 psv_top,voxels_per_cycle_at_16_lanes,0.9393
-psv_top,wire_length_um,1.32837e+06
+psv_top,wire_length_um,1.34194e+06
 psv_warp,bench_cycles,32705
 psv_warp,bench_lanes,16
 psv_warp,bench_voxels_per_cycle,0.9393
