@@ -9,10 +9,12 @@ The ports, registers and stream rules are in the interface document (Modena-PSV
 interface), and the sizes and budgets behind them in the specification (Modena-PSV
 specification).
 
-Figures marked *(third pass)* come from the hand-off tables of an earlier layout pass
-(top built at commit ``b37204d``) and were not rewritten for release 1.0; take the
-current value from the table in ``build/handoff/`` that each section names, which the
-release run of commit ``3a62f4f`` (tag ``v1.0``) wrote.
+Every figure in these notes comes from the hand-off tables in ``build/handoff/`` that a
+clean ``make release`` wrote for release 1.0 (tag ``v1.0``, commit ``3a62f4f``). The
+tables quoted here were read from a repeat of that run on a clean clone of commit
+``bee3e9a``, which changes only documents and run records: its sign-off figures were
+the same as the release run's, and its top DEF and GDS were byte-equal to it (SHA-256
+``b909723e...`` and ``1676de53...``). Each section names the table to read.
 
 Views
 -----
@@ -63,18 +65,23 @@ Outline and partitions
 
 The outline is a rectangle with the notch cut from its northeast corner, where the
 feature buffer's SRAM bank is placed. ``outline.csv`` lists its six corners from the
-origin. At the third pass they were (0, 0), (0, 484.92), (473.04, 484.92),
-(473.04, 334.8), (710.208, 334.8) and (710.208, 0) um *(third pass)*.
+origin: (0, 0), (0, 498.42), (473.04, 498.42), (473.04, 343.44), (710.208, 343.44) and
+(710.208, 0) um. The bounding box is 710.208 by 498.42 um (353,982 um2) and the notch
+237.168 by 154.98 um.
 
-Note that ``psv_top.lef`` gives the bounding box as the block's size, and its
-obstructions cover the notch on every layer. Cut the notch out of the abstract, or
-place the SRAM bank against the GDS outline, before you abut it.
+``psv_top.lef`` gives the bounding box as the block's size (``SIZE 710.208 BY
+498.42``), and on every layer its obstructions are two rectangles, (0, 0) to
+(710.208, 343.44) under the notch's floor and (0, 343.44) to (473.04, 498.42) west of
+its wall, so the notch itself is free in the abstract.
 
 The partitions stand in three rows. Partition n sits in column n mod 3 of row n / 3, so
 ``u_warp0`` is at the southwest corner and row 2 holds ``u_warp6`` and ``u_warp7`` west
 of the notch. Row 0 is placed MY and rows 1 and 2 R180, so that rows 0 and 1 face the
 hub strip between them. ``partitions.csv`` gives each instance's origin, orientation
-and box.
+and box. Each partition is 225.504 by 143.1 um. The rows start at y = 4.86, 195.48 and
+350.46 um and the columns at x = 5.208, 242.376 and 479.544 um, so the plain channels
+between partitions are 11.664 um wide between columns and 11.88 um between rows 1
+and 2 (edge to edge), and the hub strip between rows 0 and 1 is 47.52 um tall.
 
 Ports
 -----
@@ -127,11 +134,13 @@ of its net. ``bumps.csv`` lists every bump centre with the number of feed points
 it, which sign-off took on the straps at 4 um steps. The release run checks that each
 rail has as many feed points there as in the sign-off configuration.
 
-``power.csv`` gives each rail's bumps, feed points, current and worst drop. At the
-third pass each rail carried 498.6 mA at 0.7 V, for 349 mW on the workload at TT, and
-the drop was 1.35% on VDD and 1.44% on VSS, besides the partition's own 0.35%
-*(third pass)*. The drop has less than a tenth of a percent in hand, so keep to the bump
-plan.
+``power.csv`` gives each rail's bumps, feed points, current and worst drop. VDD has
+210 bumps with 2,110 feed points and VSS 180 bumps with 1,904. Each rail carries
+495.6 mA at 0.7 V, for 346.9 mW on the workload at TT with the partitions, and the
+drop is 1.24% on VDD (worst in ``u_warp3``) and 1.33% on VSS (worst in ``u_warp7``),
+besides the partition's own 0.29%: 1.62% in all on the worse rail, against the 2.5%
+limit. The top's VSS drop has 0.17 points in hand against its 1.5% share, so keep to
+the bump plan.
 
 Clocks and port budgets
 -----------------------
@@ -158,9 +167,27 @@ a BUFx4_ASAP7_75t_R driver and every output a 10 fF load.
 
 Each budget counts from the mean clock arrival at the block's registers, so the
 budgets hold when your clock reaches the registers outside the block at that time.
-``clock_arrival.csv`` gives the mean at each corner, which is the same in both modes.
-At SS it was 637.2 ps on ``clk`` and 178.3 ps on ``hclk``, and at FF 396.3 ps and
-103.4 ps *(third pass)*.
+``clock_arrival.csv`` gives the mean at each corner, which is the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``hclk`` mean
+     - Partition ``clk`` mean (its own pin)
+   * - SS
+     - 613.2 ps
+     - 191.3 ps
+     - 313.0 ps
+   * - TT
+     - 462.3 ps
+     - 145.0 ps
+     - 236.7 ps
+   * - FF
+     - 377.0 ps
+     - 119.5 ps
+     - 194.6 ps
 
 The hand-off SDC files need neither the sign-off installation nor its helper. Sign-off
 times each budget against one register whose arrival is nearest the mean at every
@@ -178,9 +205,11 @@ back in a fresh session on the hand-off netlist, and compares what was read with
 file. Note that a number cannot carry the clock reconvergence credit that sign-off
 gives between the reference register and the register behind an output. Output paths
 therefore read tighter in these files than at sign-off. ``sdc_timing.csv`` gives the
-worst port slack of each file with both readings. At the third pass the top's outputs
-read -3.3 ps for setup at SS and -6.8 ps for hold at FF, where sign-off had +24.8 ps and
-+3.2 ps, and inputs read the same in both *(third pass)*.
+worst port slack of each file with both readings. Every reading is positive. In
+``func`` the top's outputs read +4.2 ps for setup at SS and +2.8 ps for hold at FF,
+where sign-off had +32.2 ps and +35.5 ps, and the partition's outputs +36.2 ps and
++7.9 ps, where sign-off had +51.7 ps and +13.2 ps. Inputs read the same in both, to
+0.1 ps.
 
 Resets
 ------
@@ -197,9 +226,9 @@ Scan
 The block has 216 chains. Bits 24 i to 24 i + 23 belong to partition i, and bits 192 to
 215 to the hub. Every chain but chain 215 is clocked by ``clk``, and chain 215 by
 ``hclk``. No chain inverts. ``scan_chains.csv`` gives each chain's ports, length and
-clock, as traced through the final netlists. At the third pass the partitions' chains
-held 241 or 242 flops, the hub's core chains 278 or 279 and chain 215 136, which is
-52,830 scan flops *(third pass)*.
+clock, as traced through the final netlists. The partitions' 192 chains hold 241 or
+242 flops each, the hub's 23 core chains 278 or 279 and chain 215 136, which is 52,830
+scan flops. Every chain traced complete and none inverts.
 
 To shift, hold ``scan_en`` high, run ``clk`` and ``hclk`` at the ``shift`` period of
 10 ns or slower, drive ``scan_in`` and sample ``scan_out``. A chain's first bit appears
@@ -215,9 +244,10 @@ and area by threshold voltage and by class, from the final netlists, with taps a
 from the final DEFs and areas from the kit's LEF. Flops are the cells with a clock pin
 other than clock gates. The clock tree is every cell that the clock ports reach through
 buffers, inverters and clock gates, which at the top includes the partitions' clock
-delay buffers. Hold buffers are the instances named ``hold`` and a number. At the third
-pass the top's own cells were 41.4% RVT and 58.6% LVT by count, and the partition's
-52.4% and 47.6% *(third pass)*. The SLVT row reads 0 in both levels. ``slvt.txt`` gives
+delay buffers. Hold buffers are the instances named ``hold`` and a number. The top's own
+42,327 cells are 41.4% RVT and 58.6% LVT by count (30.7% and 69.3% of their area), and
+the partition's 34,396 cells 47.2% and 52.8% (34.6% and 65.4%). The flops are LVT in
+both levels but for five of the top's. The SLVT row reads 0 in both levels. ``slvt.txt`` gives
 the SLVT count of every netlist, DEF, GDS, abstract and Liberty of both levels, and the
 run fails on any.
 
@@ -225,9 +255,9 @@ Throughput
 ----------
 
 Sign-off runs the bench's workload on the final top netlist as well as on the RTL.
-``throughput.csv`` gives the ``FIGURE`` lines of each run. At the third pass every
-gate-level run and the RTL run printed 0.9393 voxels per cycle, 32,705 cycles for
-30,720 voxels at 16 lanes *(third pass)*. Note that the gate-level runs have no cell
+``throughput.csv`` gives the ``FIGURE`` lines of each run. Every gate-level run (``ones`` and
+seeds 1 to 3) and the RTL run printed 0.9393 voxels per cycle, 32,705 cycles for
+30,720 voxels at 16 lanes. Note that the gate-level runs have no cell
 delays, so they show that the netlist keeps the RTL's cycle behaviour and say nothing
 about timing.
 
@@ -249,7 +279,14 @@ inside their footprints has been checked for design rules or connectivity.
 What is open
 ------------
 
-- Figures marked *(third pass)* in these notes were not updated from the release run's
-  tables; the tables are the reference.
-- The hand-off SDC files lose the reconvergence credit on output paths, and the top's
-  outputs read slightly negative in them, as given under Clocks and port budgets.
+- The hand-off SDC files lose the reconvergence credit on output paths, so outputs
+  read up to 43 ps tighter in them than at sign-off (top, ``func`` at TT); every
+  reading is still positive, as given under Clocks and port budgets.
+- The partition's own hold slack at FF is +3.9 ps, less than the 4 to 6 ps by which
+  flat timing has been seen to read a block's hold lower than the block alone. In this
+  design the project's flat timing of the final top read the partitions' register
+  paths at +5.1 ps for hold at FF, in both modes.
+- Flat timing of the final top reads 27 port-path hold ends at FF below zero (worst
+  -3.2 ps): that session counts port delays from the clock edge, without the reference
+  register's arrival; sign-off, which counts from it, reads the top's port hold at FF
+  positive.

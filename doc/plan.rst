@@ -324,9 +324,10 @@ Top
   The notch is one partition plus a channel. The strip was first 24 um tall, as the
   plan estimated. Its global routes then carried up to twice its horizontal tracks on
   M2, M4 and M6 where three partitions' results converge on each column's partial
-  sums, so it is 48 um tall (47.79 um between the rows after snapping). With the
-  partition at 225.504 by 138.78 um the die is 710.2 by 484.9 um and the notch 33.4% of
-  the width by 31.0% of the height.
+  sums, so it is 48 um tall (47.52 um between the rows after snapping, on the final
+  layout). With the partition at 225.504 by 143.1 um the die is 710.208 by 498.42 um
+  and the notch 33.4% of the width by 31.1% of the height (it was 710.2 by 484.9 um
+  around the earlier partition of 225.504 by 138.78 um).
   The notch cannot be narrower than a third of the width while rows 0 and 1 hold three
   partitions across the full width.
 

@@ -62,7 +62,7 @@ into `build/handoff/` (43 files). `signoff/pending` is empty.
 | Static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.29%; top 1.24% VDD, 1.33% VSS with the partitions' power | sign-off `ir` (`build/handoff/power.csv`) |
 | DRC and LVS | no marker beyond a stock block's; every pin on its net | both levels clean (the top on 706 of 3,528 windows; seeds 2 and 3 on 720 of 3,600 windows each on the layout of `80a37bb`, none beyond the stock rules) | sign-off `drc`, `lvs` |
 | SLVT instances | none in any netlist, DEF or GDS | 0 in both levels' synthesized and final netlists, final DEFs and GDS | `scripts/count_slvt.py` |
-| Plain channels | at most 12 um, repeaters only | 11.88 um; hub strip 47.79 um; no logic cell outside the hub strip on the layout of `3a62f4f` | `make psv_top-check-floorplan` |
+| Plain channels | at most 12 um, repeaters only | 11.66 um between columns, 11.88 um between rows 1 and 2; hub strip 47.52 um; no logic cell outside the hub strip on the layout of `3a62f4f` | `make psv_top-check-floorplan` |
 | Scan | chains of at most 300 flops, every chain shifts | partition 24 chains, top 216 chains shift on the final netlists | `make scan-shift` |
 | Testbench | every run passes, mutants caught, 90% coverage | every run passes; 30 of 30 and 20 of 20 mutants; lines 99.36%, branches 99.27% | sign-off `bench`, `coverage`, `mutants` |
 
