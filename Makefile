@@ -63,7 +63,8 @@ check-tools:
 	@for command in $(TOOL_COMMANDS) signoff openroad yosys verilator klayout python3 taskset; do \
 	  command -v $$command > /dev/null || { echo "check-tools: $$command is not installed"; exit 1; }; \
 	done
-	@echo "check-tools: every tool is installed"
+	@test -d "$(PLATFORM_DIR)" || { echo "check-tools: no kit platform folder at '$(PLATFORM_DIR)' (set FLOW_HOME or PLATFORM_DIR)"; exit 1; }
+	@echo "check-tools: every tool is installed, kit platform at $(PLATFORM_DIR)"
 
 versions:
 	$(tool_versions)
