@@ -168,5 +168,109 @@ Release run
 The top's final DEF and GDS in that run were byte-equal to the layout that the
 timing-only run above judged. DRC with seeds 2 and 3 passed on the layout of
 ``80a37bb`` (720 of 3,600 windows each, 241,953 stock markers in 16 rules not judged);
-a seed-2 run on the final layout was stopped for time and is not on record.
+a seed-2 run on the final layout was stopped for time in that session.
+
+Repeat of the release run and DRC on other windows of the final layout
+---------------------------------------------------------------------
+
+The same command on a clean clone of ``bee3e9a`` (design files as at ``3a62f4f``; only
+documents and run records differ), on a new machine with an empty ``build/``: 21 steps
+passed, 0 failed, in 74 minutes (partition layout 121 s, partition sign-off 743 s, top
+layout 492 s, top sign-off 2,967 s with the DRC run below beside it). Both sign-offs
+read the same figures as the release run; the top's final DEF and GDS were byte-equal
+to it (SHA-256 ``b909723e34ade189...`` and ``1676de53f0ce4cac...``), and ``make
+targets`` (inside the run) read latency 25 cycles, utilization 51.98% and the summed
+drop 1.62%.
+
+On that GDS, ``signoff run signoff/psv_top.toml --only drc --seed N -j J --out
+build/signoff/psv_top.seedN`` drew two other samples of windows. Both passed, with no
+marker beyond the 16 stock rules::
+
+   seed 2 (-j 5):  PASS  drc  3 of 3 items passed, 4326 s
+                   note: the deck ran on 720 of the die's 3600 windows; --seed draws others
+                   note: 229637 markers lie in 16 rules that stock blocks break too, and are not judged
+   seed 3 (-j 9):  PASS  drc  3 of 3 items passed, 2378 s
+                   note: the deck ran on 720 of the die's 3600 windows; --seed draws others
+                   note: 231485 markers lie in 16 rules that stock blocks break too, and are not judged
+
+.. list-table:: Stock markers by rule, counted from each run's ``drc/violations.txt``
+   :header-rows: 1
+
+   * - Rule
+     - Default draw (release sign-off)
+     - Seed 2
+     - Seed 3
+   * - V4.M5.AUX.2
+     - 74,609
+     - 73,912
+     - 73,779
+   * - V5.M6.AUX.2
+     - 72,433
+     - 71,917
+     - 71,555
+   * - V2.M3.AUX.2
+     - 31,981
+     - 31,334
+     - 31,149
+   * - M1.S.2
+     - 14,344
+     - 14,165
+     - 15,164
+   * - LIG.S.4-5
+     - 13,328
+     - 13,211
+     - 14,092
+   * - V7.M8.AUX.2
+     - 11,846
+     - 11,672
+     - 11,700
+   * - M4.S.5
+     - 6,784
+     - 6,646
+     - 7,087
+   * - M5.S.5
+     - 5,722
+     - 5,736
+     - 5,657
+   * - V0.S.1
+     - 536
+     - 493
+     - 581
+   * - LIG.LISD.S.7
+     - 528
+     - 400
+     - 548
+   * - M4.S.3
+     - 64
+     - 68
+     - 72
+   * - GATE.S.1
+     - 44
+     - 44
+     - 44
+   * - M4.S.4
+     - 30
+     - 22
+     - 28
+   * - V1.S.4
+     - 16
+     - 7
+     - 14
+   * - M8.S.8
+     - 8
+     - 8
+     - 8
+   * - LIG.SDT.S.8
+     - 8
+     - 2
+     - 7
+   * - Total
+     - 232,281
+     - 229,637
+     - 231,485
+
+Sign-off judges none of these rules. Each draw checks a fifth of the die (706 of
+3,528 windows by default, 720 of 3,600 with a seed), so the three together cover at
+most three fifths of it, less their overlaps, which were not counted; the rest of the
+die has not been checked for design rules.
 
