@@ -274,3 +274,44 @@ Sign-off judges none of these rules. Each draw checks a fifth of the die (706 of
 most three fifths of it, less their overlaps, which were not counted; the rest of the
 die has not been checked for design rules.
 
+
+Why the flow's fast-corner hold differs from sign-off's at the partitions' input pins
+-----------------------------------------------------------------------------------
+
+The flow times both corners in one session, and sign-off one corner at a time. On the
+final top, the flow's hold reading at FF had been seen up to 3.8 ps above sign-off's at
+paths from input ports to partition pins. ``make hold-sessions THREADS=8`` (new:
+``scripts/hold_sessions.tcl`` and ``scripts/hold_sessions_compare.py``) reads the final
+database of the repeat run of ``bee3e9a`` with sign-off's FF parasitics and the ``func``
+constraints twice, with the fast corner alone and with both corners loaded, and compares
+the worst 400 hold endpoints of each clock with sign-off's own table::
+
+   reference core_clk: one corner u_reduce.u_column0.column_square[190]$_DFFE_PP_/CLK; both corners u_reset.u_fabric_to_core.stage1$_DFF_PN0_/CLK
+   reference fabric_clk: one corner u_ahb.hrdata[27]$_DFFE_PP_/CLK; both corners u_bridge_fabric.error$_DFFE_PP_/CLK
+   worst one corner: 8.001 ps at u_reduce.square_sum[317]$_DFFE_PP_/D
+   worst both corners: 8.001 ps at u_reduce.square_sum[317]$_DFFE_PP_/D
+   worst sign-off: 7.955 ps at u_reduce.square_sum[317]$_DFFE_PP_/D
+   both corners - one corner, endpoints read in both:
+     output port      36 endpoints,   33 beyond 0.3 ps, from -8.36 to +0.08 ps
+     partition pin     4 endpoints,    4 beyond 0.3 ps, from +2.92 to +2.92 ps
+     top register    621 endpoints,    0 beyond 0.3 ps, from +0.00 to +0.03 ps
+   one corner - sign-off, endpoints read in both:
+     output port      36 endpoints,   35 beyond 0.3 ps, from -12.57 to -0.00 ps
+     partition pin    23 endpoints,    0 beyond 0.3 ps, from +0.01 to +0.09 ps
+     top register    621 endpoints,   10 beyond 0.3 ps, from -9.07 to +0.06 ps
+
+The cause is the reference register that the port budgets count from. The sign-off
+helper picks, for each clock, the register whose arrival is nearest the mean at every
+loaded corner. With the fast corner alone it picks a register near the FF mean (the same
+one that the hand-off tables name); with both corners loaded it picks one that is near
+the mean at neither extreme, here a reset synchronizer's first stage. Input delays then
+count from a different early arrival, and the flow read the input-port-to-partition-pin
+paths 2.9 ps more optimistic than a fast-only session, which agrees with sign-off to
+0.1 ps there and on every core-clock register path. Outputs move the other way (up to
+8.4 ps more pessimistic in the flow).
+
+Not changed on this layout: the final hold margin of 8.5 ps covers the 2.9 ps, and
+sign-off reads +8.0 ps. A later pass should repair hold at FF in a session with the fast
+corner alone, or from the reference register that such a session picks. Not traced: the
+fast-only session reads ten ``fabric_clk`` register ends and the AHB-Lite outputs up to
+12.6 ps below sign-off; each of them has at least 36 ps of hold slack.

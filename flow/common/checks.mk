@@ -102,3 +102,23 @@ hold-buffers:
 	@CHECK_DB=$(HOLD_BUFFERS_DB) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_BUFFERS_DB).hold.log 2>&1 \
 	  || { tail -n 20 $(HOLD_BUFFERS_DB).hold.log; exit 1; }
 	@grep "^hold buffers" $(HOLD_BUFFERS_DB).hold.log
+
+# Fast-corner hold of the routed top read with the fast corner alone and with both
+# corners loaded, against sign-off's own reading (a trace, not a check)
+HOLD_SESSIONS_DIR ?= build/hold_sessions
+HOLD_SESSIONS_MODE ?= func
+HOLD_SESSIONS_SIGNOFF ?= build/signoff/psv_top
+.PHONY: hold-sessions
+hold-sessions:
+	@mkdir -p $(HOLD_SESSIONS_DIR)
+	@for session in one two; do \
+	  HOLD_SESSION=$$session HOLD_DB=build/psv_top/final.odb HOLD_SDC=constraints/psv_top_$(HOLD_SESSIONS_MODE).sdc \
+	  HOLD_SLOW_LIBS="$(LIB_FILES_SS) build/psv_warp/views/psv_warp_SS.lib" \
+	  HOLD_FAST_LIBS="$(LIB_FILES_FF) build/psv_warp/views/psv_warp_FF.lib" \
+	  HOLD_SLOW_SPEF=$(HOLD_SESSIONS_SIGNOFF)/parasitics/SS.spef HOLD_FAST_SPEF=$(HOLD_SESSIONS_SIGNOFF)/parasitics/FF.spef \
+	  HOLD_OUT=$(HOLD_SESSIONS_DIR)/$$session.txt HOLD_THREADS=$(THREADS) \
+	  $(LAYOUT_RUN) scripts/hold_sessions.tcl > $(HOLD_SESSIONS_DIR)/$$session.log 2>&1 \
+	    || { tail -n 20 $(HOLD_SESSIONS_DIR)/$$session.log; exit 1; }; \
+	done
+	@python3 scripts/hold_sessions_compare.py $(HOLD_SESSIONS_DIR)/one.txt $(HOLD_SESSIONS_DIR)/two.txt \
+	  $(HOLD_SESSIONS_SIGNOFF)/timing/$(HOLD_SESSIONS_MODE)/FF/sta.tsv 0.3 | tee $(HOLD_SESSIONS_DIR)/compare.txt

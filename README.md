@@ -96,6 +96,7 @@ simulation and equivalence, and the open tools (OpenROAD, Yosys, Verilator, KLay
 | `make release` | `make signoff`, then every hand-off view in `build/handoff/` |
 | `make handoff` | the hand-off views from the current builds and the last sign-off runs |
 | `make hold-buffers` | hold buffers of a layout by class (`HOLD_BUFFERS_DB`) |
+| `make hold-sessions` | fast-corner hold of the routed top read with one corner and with both corners loaded, against sign-off's reading (a trace) |
 | `make psv_warp-views` | the partition from synthesis to its routed GDS and views |
 | `make psv_top-place` | the top from synthesis to placement |
 | `make scan-shift`, `make x-after-reset`, `make flat-timing`, `make latency` | the project's own checks |
