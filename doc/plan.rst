@@ -411,7 +411,8 @@ the squarers and the adder trees, as the review expected. Synthesis gives one cl
 to each enable of at least 32 flops, 185 in the partition and 192 at the top. The top is
 synthesized with 200 ps more setup uncertainty on the core clock than its sign-off
 constraints give, because its adders are sized before the 150 to 300 um of wire from
-the partitions is known. It then has 22,938 cells.
+the partitions is known. It then had 22,938 cells at first, and 22,665 in the release
+run of ``3a62f4f``.
 
 Library set
 -----------

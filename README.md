@@ -62,7 +62,7 @@ The integration notes quote that run's hand-off tables.
 | Core clock, SS 0.63 V 100 C | 1.111 ns | partition: setup +9.6 ps, hold +3.9 ps (FF); top: setup +8.6 ps, hold +8.0 ps (FF) | release run of `3a62f4f` |
 | Sustained output at 16 lanes | at least 0.75 voxel per cycle | 0.9393 (32,705 cycles for 30,720 voxels), RTL and every gate-level run of the top's final netlist | sign-off `bench` and `gatesim` (`throughput.csv`) |
 | Issue to voxel latency | at most 32 cycles | 25 | `make latency`, run by `make targets` in the release run |
-| Partition size | about 28,000 cells | 25,443 cells at 16 lanes (20,652 at 8) | synthesis |
+| Partition size | about 28,000 cells | 25,443 cells at 16 lanes | synthesis in the release run (20,652 at 8 lanes in the first synthesis that set the lane count, plan's Size section) |
 | Top's own logic | about 18,000 cells | 22,665 cells, synthesized with a 200 ps setup margin | synthesis |
 | Partition utilization | 52% routed, within half a point | 51.98% routed | release run of `3a62f4f` |
 | Die area goals | partition at most 33,000 um2, top at most 362,000 um2 | 32,270 um2; 353,982 um2 | sign-off `goals`, release runs |
