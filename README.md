@@ -49,13 +49,18 @@ The integration notes quote that run's hand-off tables.
   SHA-256 (`doc/integration.rst`).
 - Closed: both levels signed off inside the outline goals; partition at 51.98% routed
   utilization; hold buffers cut at their causes (`runs/hold_buffers.rst`).
-- Open, not in `signoff/pending` because no locked limit is missed: the partition's
-  hold at FF is +3.9 ps, less than the 4 to 6 ps by which flat timing can read a
-  block's hold lower; the hand-off SDC loses the reconvergence credit on output paths;
-  flat timing of the final top read the partitions' register paths at +5.1 ps hold at
-  FF; the SRAM model is typical-only, so every SRAM-dependent figure is an estimate;
-  each DRC draw checks a fifth of the top's windows, and the three draws run on the
-  final layout (default, seeds 2 and 3) leave at least two fifths of it unchecked.
+- Open, not in `signoff/pending` because no locked limit is missed:
+  - the partition's hold at FF is +3.9 ps, less than the 4 to 6 ps by which flat
+    timing can read a block's hold lower (flat timing of the final top read the
+    partitions' register paths at +5.1 ps hold at FF);
+  - the hand-off SDC loses the reconvergence credit on output paths (every reading
+    positive);
+  - the flow times both corners in one session, where the port budgets count from
+    another reference register than sign-off's, so it read input-port-to-partition-pin
+    hold 2.9 ps optimistic (`make hold-sessions`; the 8.5 ps final margin covers it);
+  - the SRAM model is typical-only, so every SRAM-dependent figure is an estimate;
+  - each DRC draw checks a fifth of the top's windows, and the three draws run on the
+    final layout (default, seeds 2 and 3) leave at least two fifths of it unchecked.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
