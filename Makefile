@@ -41,6 +41,7 @@ include flow/common/checks.mk
 include flow/common/targets.mk
 include flow/common/flat.mk
 include flow/common/release.mk
+include flow/common/clock_trees.mk
 
 .PHONY: help ci check-tools lib versions test-count-slvt $(foreach stage,synth equivalence test-equivalence,$(addprefix $(stage)-,$(DESIGNS)))
 

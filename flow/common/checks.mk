@@ -94,31 +94,54 @@ test-x-after-reset:
 	  || { echo "FAIL test-x-after-reset: no unknown output shown"; exit 1; }; \
 	echo "PASS test-x-after-reset: missing reset rejected as it should be"
 
-# Hold buffers of a layout, by the class of the pins that they pad
+# Hold buffers of a layout, by the class of the pins that they pad, and each
+# class's delay at the fast corner. The wires come from HOLD_BUFFERS_SPEF, or are
+# estimated from placement without it.
 HOLD_BUFFERS_DB ?= build/psv_warp/final.odb
+HOLD_BUFFERS_LIBS ?= $(LIB_FILES_FF) $(if $(findstring psv_top,$(HOLD_BUFFERS_DB)),build/psv_warp/views/psv_warp_FF.lib)
+HOLD_BUFFERS_SPEF ?=
 .PHONY: hold-buffers
 hold-buffers:
 	@test -f $(HOLD_BUFFERS_DB) || { echo "FAIL hold buffers: no layout $(HOLD_BUFFERS_DB)"; exit 1; }
-	@CHECK_DB=$(HOLD_BUFFERS_DB) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_BUFFERS_DB).hold.log 2>&1 \
+	@CHECK_DB=$(HOLD_BUFFERS_DB) HOLD_LIBS="$(strip $(HOLD_BUFFERS_LIBS))" HOLD_SPEF=$(HOLD_BUFFERS_SPEF) HOLD_CORNER=FF \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_BUFFERS_DB).hold.log 2>&1 \
 	  || { tail -n 20 $(HOLD_BUFFERS_DB).hold.log; exit 1; }
-	@grep "^hold buffers" $(HOLD_BUFFERS_DB).hold.log
+	@grep "^hold buffer" $(HOLD_BUFFERS_DB).hold.log
 
-# Fast-corner hold of the routed top read with the fast corner alone and with both
-# corners loaded, against sign-off's own reading (a trace, not a check)
+# Fast-corner hold of a routed level read with the fast corner alone (as sign-off
+# reads it) and with both corners loaded (as the flow reads it), against sign-off's
+# own reading. A level fails where the fast-only session reads an endpoint more than
+# HOLD_SESSIONS_TOLERANCE ps above sign-off. HOLD_SESSIONS_BUILD may name another
+# build's folder, which is only read.
+HOLD_SESSIONS_LEVELS ?= psv_warp psv_top
+HOLD_SESSIONS_BUILD ?= build
 HOLD_SESSIONS_DIR ?= build/hold_sessions
 HOLD_SESSIONS_MODE ?= func
-HOLD_SESSIONS_SIGNOFF ?= build/signoff/psv_top
-.PHONY: hold-sessions
-hold-sessions:
-	@mkdir -p $(HOLD_SESSIONS_DIR)
-	@for session in one two; do \
-	  HOLD_SESSION=$$session HOLD_DB=build/psv_top/final.odb HOLD_SDC=constraints/psv_top_$(HOLD_SESSIONS_MODE).sdc \
-	  HOLD_SLOW_LIBS="$(LIB_FILES_SS) build/psv_warp/views/psv_warp_SS.lib" \
-	  HOLD_FAST_LIBS="$(LIB_FILES_FF) build/psv_warp/views/psv_warp_FF.lib" \
-	  HOLD_SLOW_SPEF=$(HOLD_SESSIONS_SIGNOFF)/parasitics/SS.spef HOLD_FAST_SPEF=$(HOLD_SESSIONS_SIGNOFF)/parasitics/FF.spef \
-	  HOLD_OUT=$(HOLD_SESSIONS_DIR)/$$session.txt HOLD_THREADS=$(THREADS) \
-	  $(LAYOUT_RUN) scripts/hold_sessions.tcl > $(HOLD_SESSIONS_DIR)/$$session.log 2>&1 \
-	    || { tail -n 20 $(HOLD_SESSIONS_DIR)/$$session.log; exit 1; }; \
+HOLD_SESSIONS_TOLERANCE ?= 0.3
+HOLD_SESSIONS_VIEWS ?= $(HOLD_SESSIONS_BUILD)/psv_warp/views
+HOLD_SESSIONS_TARGETS := $(addprefix hold-sessions-,$(HOLD_SESSIONS_LEVELS))
+
+# Liberty of one corner at one level: $(1) level, $(2) corner
+hold_sessions_libs = $(patsubst $(LIB_DIR)/%,$(HOLD_SESSIONS_BUILD)/lib/%,$(LIB_FILES_$(2))) \
+  $(if $(filter psv_top,$(1)),$(HOLD_SESSIONS_VIEWS)/psv_warp_$(2).lib)
+
+.PHONY: hold-sessions $(HOLD_SESSIONS_TARGETS)
+hold-sessions: $(HOLD_SESSIONS_TARGETS)
+
+$(HOLD_SESSIONS_TARGETS): hold-sessions-%:
+	@mkdir -p $(HOLD_SESSIONS_DIR)/$*
+	@for session in fast both; do \
+	  echo "hold sessions: $* $$session session, log in $(HOLD_SESSIONS_DIR)/$*/$$session.log"; \
+	  HOLD_SESSION=$$session HOLD_DB=$(HOLD_SESSIONS_BUILD)/$*/final.odb HOLD_SDC=constraints/$*_$(HOLD_SESSIONS_MODE).sdc \
+	  HOLD_SLOW_LIBS="$(call hold_sessions_libs,$*,SS)" HOLD_FAST_LIBS="$(call hold_sessions_libs,$*,FF)" \
+	  HOLD_SLOW_SPEF=$(HOLD_SESSIONS_BUILD)/signoff/$*/parasitics/SS.spef \
+	  HOLD_FAST_SPEF=$(HOLD_SESSIONS_BUILD)/signoff/$*/parasitics/FF.spef \
+	  HOLD_OUT=$(HOLD_SESSIONS_DIR)/$*/$$session.txt HOLD_THREADS=$(THREADS) \
+	  $(LAYOUT_RUN) scripts/hold_sessions.tcl > $(HOLD_SESSIONS_DIR)/$*/$$session.log 2>&1 \
+	    || { tail -n 20 $(HOLD_SESSIONS_DIR)/$*/$$session.log; echo "FAIL hold sessions $*: $$session session stopped"; exit 1; }; \
+	  grep "^hold sessions:" $(HOLD_SESSIONS_DIR)/$*/$$session.log; \
 	done
-	@python3 scripts/hold_sessions_compare.py $(HOLD_SESSIONS_DIR)/one.txt $(HOLD_SESSIONS_DIR)/two.txt \
-	  $(HOLD_SESSIONS_SIGNOFF)/timing/$(HOLD_SESSIONS_MODE)/FF/sta.tsv 0.3 | tee $(HOLD_SESSIONS_DIR)/compare.txt
+	@python3 scripts/hold_sessions_compare.py --level $* --tolerance $(HOLD_SESSIONS_TOLERANCE) \
+	  --fast $(HOLD_SESSIONS_DIR)/$*/fast.txt --both $(HOLD_SESSIONS_DIR)/$*/both.txt \
+	  --signoff $(HOLD_SESSIONS_BUILD)/signoff/$*/timing/$(HOLD_SESSIONS_MODE)/FF/sta.tsv \
+	  | tee $(HOLD_SESSIONS_DIR)/$*/compare.txt

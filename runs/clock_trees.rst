@@ -1,0 +1,244 @@
+Clock trees
+===========
+
+Release 1.1 rebuilds the clock trees of the partition and the top to make them
+shorter. This record keeps the figures of both levels' trees, measured the same way on
+release 1.0 and on every later run. Each run adds a column to every table.
+
+You measure a run with::
+
+   make clock-trees CLOCK_TREES_BUILD=<build folder of the run> CPUS=12-14 THREADS=3
+
+The target reads each level's final layout and netlist, the library set and the
+partition's timing views from ``CLOCK_TREES_BUILD``, and sign-off's results from
+``CLOCK_TREES_SIGNOFF``, which is the build folder's ``signoff`` unless you name
+another. It writes one table a level, ``build/clock_trees/psv_warp.csv`` and
+``build/clock_trees/psv_top.csv``, with the columns figure, corner, value, unit and
+source, and a short summary beside each. It stops with a FAIL line when an input is
+missing, when the SPEF leaves a clock driver without wires, or when a session's output
+or a sign-off item can't be read. ``make test-clock-trees`` shows each of these
+failures. Both levels take about 22 s on three cores.
+
+How the figures are measured
+----------------------------
+
+Clock arrival
+  The layout tool loads one corner at a time, with that corner's Liberty (the
+  partition's own timing view at the top) and sign-off's SPEF of that corner. It reads
+  the functional constraints, propagates the clocks and then removes the constraints'
+  derates. A sink's arrival is taken midway between the early and the late arrival of
+  the rising clock edge at its clock pin. It counts from the edge at the clock port,
+  behind the BUFx4 that drives every input in the constraints. Even without derates the
+  mean early arrival is 6 to 28 ps below the mean late one, because the early analysis
+  takes the low end of each Liberty pin's capacitance range. Registers, SRAM clock pins
+  and the partitions' clock pins are summarized apart.
+
+Sign-off's mean arrival
+  Sign-off takes its mean over the same registers, also midway between early and
+  late, but with the derates of 0.95 and 1.05 applied. Its figure is therefore higher
+  than this record's by 2.5% of the gap between the late and the early arrival, 0.16
+  to 0.68 ps in release 1.0. The derates applied to this record's early and late means
+  give sign-off's figure to within 0.07 ps. The rest was not traced.
+
+Stages
+  The cells on the late clock path from the clock port to each sink's clock pin. These
+  are buffers and clock gates, since neither tree has an inverter. Every corner gave the
+  same histogram.
+
+Tree cells
+  The cells that the clock ports reach through buffers, inverters and clock gates in the
+  final netlist. This is the clock tree of *Integration notes*, section Threshold
+  voltages, and the figures script calls the same code as that table. Areas come from
+  the kit's LEF. The timed clock paths pass through as many cells, 676 in the partition
+  and 624 at the top.
+
+Clock power
+  The sum of sign-off's power per instance on the workload (``test=workload``, func
+  mode, TT) over the tree cells. OpenSTA books a net's switching power on the cell that
+  drives it, so the sum holds the clock nets too, except the net that the clock port
+  drives itself. The top's total holds the eight partitions as macros, and their trees
+  are in the partitions' figures, not in the top's clock power.
+
+Skew
+  Read from sign-off's report of the func mode. The figures are ``clock_skew_ns``,
+  ``port_skew_ns`` and ``clock_slew_ps``, beside the items of the clocks check. The
+  report names no corner for ``clock_skew_ns``. At both levels it agrees to 0.2 ps with
+  the SS spread of this record's register arrivals.
+
+Hold buffers
+  ``scripts/hold_buffers.tcl``, the script of ``make hold-buffers``, counts each buffer
+  once, in the first class that its chain reaches, as the run record *Hold buffers cut
+  at their causes* describes. Each class's delay is the sum over its buffers of the mean
+  of the rising and the falling delay from input to output, at FF, with sign-off's FF
+  SPEF. The count takes every cell whose name begins with ``hold``, and two registers of
+  the partition are named so (``hold_early`` and ``hold_late``). They stay in its scan
+  count and are left out of the delays.
+
+Runs
+----
+
+======================== ==================================================================
+Column                   Run
+======================== ==================================================================
+Release 1.0              release run of commit ``3a62f4f``, repeated on a clean clone of
+                         ``bee3e9a``
+======================== ==================================================================
+
+Clock arrival
+-------------
+
+Arrivals in ps, in the func mode. Minimum, mean and maximum are taken over the sinks.
+
+======================================================================= ==========================
+Figure                                                                  Release 1.0
+======================================================================= ==========================
+Partition, core_clk at 5,786 registers, SS, min / mean / max            304.7 / 312.4 / 328.4
+Partition, core_clk at 5,786 registers, TT, min / mean / max            230.1 / 236.3 / 248.5
+Partition, core_clk at 5,786 registers, FF, min / mean / max            188.2 / 194.3 / 204.9
+Partition, core_clk, sign-off's mean at SS / TT / FF                    313.0 / 236.7 / 194.6
+Partition, core_clk at 8 SRAM clock pins, SS, min / mean / max          310.4 / 318.1 / 323.2
+Partition, core_clk at 8 SRAM clock pins, TT, min / mean / max          233.0 / 239.8 / 243.5
+Partition, core_clk at 8 SRAM clock pins, FF, min / mean / max          190.6 / 196.5 / 199.0
+Top, core_clk at 6,410 registers, SS, min / mean / max                  599.0 / 612.5 / 640.0
+Top, core_clk at 6,410 registers, TT, min / mean / max                  456.3 / 461.9 / 475.9
+Top, core_clk at 6,410 registers, FF, min / mean / max                  368.0 / 376.7 / 385.4
+Top, core_clk, sign-off's mean at SS / TT / FF                          613.2 / 462.3 / 377.0
+Top, fabric_clk at 140 registers, SS, min / mean / max                  184.4 / 191.0 / 195.2
+Top, fabric_clk at 140 registers, TT, min / mean / max                  142.9 / 144.9 / 149.9
+Top, fabric_clk at 140 registers, FF, min / mean / max                  117.2 / 119.3 / 124.2
+Top, fabric_clk, sign-off's mean at SS / TT / FF                        191.3 / 145.0 / 119.5
+Top, core_clk at 8 partition clock pins, SS, min / mean / max           288.1 / 320.9 / 362.9
+Top, core_clk at 8 partition clock pins, TT, min / mean / max           222.6 / 244.8 / 270.8
+Top, core_clk at 8 partition clock pins, FF, min / mean / max           183.7 / 201.4 / 217.9
+Top, core_clk at u_warp0/clk, SS / TT / FF                              327.6 / 252.8 / 209.8
+Top, core_clk at u_warp1/clk, SS / TT / FF                              362.9 / 270.7 / 217.8
+Top, core_clk at u_warp2/clk, SS / TT / FF                              292.1 / 223.1 / 184.2
+Top, core_clk at u_warp3/clk, SS / TT / FF                              327.9 / 253.2 / 210.2
+Top, core_clk at u_warp4/clk, SS / TT / FF                              362.9 / 270.8 / 217.9
+Top, core_clk at u_warp5/clk, SS / TT / FF                              291.3 / 222.6 / 183.7
+Top, core_clk at u_warp6/clk, SS / TT / FF                              288.1 / 225.7 / 190.3
+Top, core_clk at u_warp7/clk, SS / TT / FF                              314.6 / 239.7 / 197.5
+======================================================================= ==========================
+
+Stages
+------
+
+Sinks by the number of cells between the clock port and their clock pin, the same at
+every corner.
+
+======================================================================= ==========================
+Figure                                                                  Release 1.0
+======================================================================= ==========================
+Partition, core_clk registers with 11 cells                             2,770
+Partition, core_clk registers with 12 cells                             2,978
+Partition, core_clk registers with 13 cells                             38
+Partition, core_clk registers, mean cells                               11.53
+Partition, SRAM clock pins with 11 cells                                2
+Partition, SRAM clock pins with 12 cells                                6
+Top, core_clk registers with 19 cells                                   2,872
+Top, core_clk registers with 20 cells                                   3,474
+Top, core_clk registers with 21 cells                                   64
+Top, core_clk registers, mean cells                                     19.56
+Top, partition clock pins with 9 cells                                  4
+Top, partition clock pins with 10 cells                                 2
+Top, partition clock pins with 11 cells                                 2
+Top, fabric_clk registers with 5 cells                                  4
+Top, fabric_clk registers with 6 cells                                  112
+Top, fabric_clk registers with 7 cells                                  24
+Top, fabric_clk registers, mean cells                                   6.14
+======================================================================= ==========================
+
+Tree cells
+----------
+
+Cells of the clock tree by master, with their area in um2. The masters ending in ``L``
+are LVT and those ending in ``R`` are RVT.
+
+======================================================================= ==========================
+Figure                                                                  Release 1.0
+======================================================================= ==========================
+Partition, BUFx4_ASAP7_75t_L                                            84, 8.57 um2
+Partition, BUFx8_ASAP7_75t_L                                            52, 9.10 um2
+Partition, BUFx12f_ASAP7_75t_L                                          136, 35.69 um2
+Partition, BUFx16f_ASAP7_75t_L                                          219, 70.25 um2
+Partition, ICGx1_ASAP7_75t_R                                            185, 48.55 um2
+Partition, all tree cells                                               676, 172.16 um2
+Top, BUFx4_ASAP7_75t_L                                                  99, 10.10 um2
+Top, BUFx8_ASAP7_75t_L                                                  33, 5.77 um2
+Top, BUFx12f_ASAP7_75t_L                                                73, 19.16 um2
+Top, BUFx16f_ASAP7_75t_L                                                227, 72.81 um2
+Top, ICGx1_ASAP7_75t_R                                                  192, 50.39 um2
+Top, all tree cells                                                     624, 158.24 um2
+======================================================================= ==========================
+
+Clock power
+-----------
+
+Power in mW on the workload at TT, in the func mode.
+
+======================================================================= ==========================
+Figure                                                                  Release 1.0
+======================================================================= ==========================
+Partition, tree cells, internal, TT                                     2.196
+Partition, tree cells, switching, TT                                    2.108
+Partition, tree cells, leakage, TT                                      0.002
+Partition, tree cells, total, TT                                        4.306
+Partition, sign-off's clock power, TT                                   4.306
+Partition, level total with the SRAMs' 25.717 mW, TT                    39.832
+Top, tree cells, internal, TT                                           1.798
+Top, tree cells, switching, TT                                          2.211
+Top, tree cells, leakage, TT                                            0.002
+Top, tree cells, total, TT                                              4.011
+Top, sign-off's clock power, TT                                         4.011
+Top, level total with the partitions' 318.653 mW, TT                    346.919
+======================================================================= ==========================
+
+Skew
+----
+
+Sign-off's figures and the items of its clocks check, in ps. Every item passed.
+
+======================================================================= ==========================
+Figure                                                                  Release 1.0
+======================================================================= ==========================
+Partition, clock_skew_ns                                                23.7
+Partition, port_skew_ns                                                 14.0
+Partition, core_clk port skew at 742 port registers, SS / TT / FF       14.0 / 11.5 / 10.6
+Partition, limit of the port skew                                       55.6
+Partition, worst clock slew at TT, limit 60 ps                          28.1
+Partition, clock pins in the tree                                       5,794
+Top, clock_skew_ns                                                      40.9
+Top, port_skew_ns                                                       12.1
+Top, core_clk port skew at 328 port registers, SS / TT / FF             12.1 / 5.6 / 8.0
+Top, limit of the core_clk port skew                                    55.6
+Top, fabric_clk port skew at 83 port registers, SS / TT / FF            5.1 / 5.0 / 4.9
+Top, limit of the fabric_clk port skew                                  125.0
+Top, worst clock slew at TT, limit 60 ps                                35.6
+Top, clock pins in the tree                                             6,558
+======================================================================= ==========================
+
+Hold buffers
+------------
+
+Buffers by class, and the sum of their delays in ps at FF with sign-off's FF SPEF.
+
+======================================================================= ==========================
+Figure                                                                  Release 1.0
+======================================================================= ==========================
+Partition, scan (two registers among them), count / delay at FF         161 / 2,877.4
+Partition, sram, count / delay at FF                                    409 / 8,649.1
+Partition, partition, count / delay at FF                               0 / 0.0
+Partition, port, count / delay at FF                                    0 / 0.0
+Partition, input, count / delay at FF                                   823 / 10,652.6
+Partition, functional, count / delay at FF                              253 / 3,947.7
+Partition, all classes, count / delay at FF                             1,646 / 26,126.8
+Partition, area of all classes                                          136.3 um2
+Top, scan, count / delay at FF                                          118 / 2,002.1
+Top, sram, count / delay at FF                                          0 / 0.0
+Top, partition, count / delay at FF                                     20 / 385.8
+Top, port, count / delay at FF                                          0 / 0.0
+Top, input, count / delay at FF                                         46 / 718.1
+Top, functional, count / delay at FF                                    690 / 11,507.4
+Top, all classes, count / delay at FF                                   874 / 14,613.4
+Top, area of all classes                                                73.7 um2
+======================================================================= ==========================
