@@ -11,6 +11,13 @@ include flow/common/rules.mk
 
 DESIGNS := $(sort psv_warp psv_top $(basename $(notdir $(wildcard $(DESIGNS_DIR)/*.json))))
 
+# Clock plan: 1p0 builds release 1.0's trees with the builder's stock
+# settings, 1p1 builds both levels' trees by plan
+CLOCK_PLAN ?= 1p0
+ifeq ($(filter 1p0 1p1,$(CLOCK_PLAN)),)
+$(error CLOCK_PLAN must be 1p0 or 1p1, not '$(CLOCK_PLAN)')
+endif
+
 # Synthesis settings
 # Gate only words of 32 bits and more: on psv_warp that gave 185 gates and
 # 1.7% less area than 969 gates at 4 bits, with the same slack.

@@ -56,17 +56,21 @@ puts "psv_top: $port_buffers output ports buffered"
 global_connect
 detailed_placement
 
-# Build both trees from their ports
-# The partitions' clock pins are sinks whose models carry about 300 ps of
-# clock tree inside them at SS, so the builder clocks them that much ahead of
-# the hub's registers. The tree's cells can stand only in the hub strip and
-# the channels, so the trunk from the south-edge port runs up the channel
-# between columns 1 and 2 and along the hub strip.
-set max_skew 30
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
-  -max_skew $max_skew
-global_connect
-detailed_placement
+if {$::env(CLOCK_PLAN) eq "1p0"} {
+  # Build both trees from their ports
+  # The partitions' clock pins are sinks whose models carry about 300 ps of
+  # clock tree inside them at SS, so the builder clocks them that much ahead of
+  # the hub's registers. The tree's cells can stand only in the hub strip and
+  # the channels, so the trunk from the south-edge port runs up the channel
+  # between columns 1 and 2 and along the hub strip.
+  set max_skew 30
+  clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
+    -max_skew $max_skew
+  global_connect
+  detailed_placement
+} else {
+  source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
+}
 
 # Time the ports from the tree's mean arrival
 set ::clock_tree_built 1
@@ -101,13 +105,17 @@ report_stage cts
 # Keep the lead of each partition's clock pin over the hub registers
 # The builder set these leads from the partitions' inner trees. Global
 # routing restores them where the routed tree has moved.
-report_clock_arrivals
-set arrivals [clock_arrivals slow]
-set hub_mean [lindex [dict get $arrivals hub] 2]
-foreach index {0 1 2 3 4 5 6 7} {
-  set lead [expr {$hub_mean - [lindex [dict get $arrivals u_warp$index] 1]}]
-  odb::dbDoubleProperty_create $block clock_lead_u_warp$index $lead
-  puts [format "partition clock u_warp%d leads the hub registers by %.1f ps" $index $lead]
+if {$::env(CLOCK_PLAN) eq "1p0"} {
+  report_clock_arrivals
+  set arrivals [clock_arrivals slow]
+  set hub_mean [lindex [dict get $arrivals hub] 2]
+  foreach index {0 1 2 3 4 5 6 7} {
+    set lead [expr {$hub_mean - [lindex [dict get $arrivals u_warp$index] 1]}]
+    odb::dbDoubleProperty_create $block clock_lead_u_warp$index $lead
+    puts [format "partition clock u_warp%d leads the hub registers by %.1f ps" $index $lead]
+  }
+} else {
+  report_clock_arrivals
 }
 
 save_stage 4_cts

@@ -23,42 +23,45 @@ report_clock_arrivals
 # tracks in the hub strip.
 global_route -start_incremental
 
-# Balance each partition clock between its inputs and its outputs
-# Routed, the hub's deep tree slows more than the trunks to the partitions'
-# pins, which then lead the hub registers by 70 to 110 ps more than the tree
-# was built for. Delay before a partition's clock pin gives its outputs to
-# the hub that much less time and its inputs that much more. Each pin gets
-# the chain of buffers that brings the worst setup slack of its inputs and
-# of its outputs level, up to the lead that it gained. Restoring the whole
-# lead left the column sums 130 ps short behind row 2's results, and none
-# left the feature inputs of u_warp0 160 ps short. Hold is left to the
-# repair on extracted wires. A BUFx4 stage with its short wire takes 25 to
-# 31 ps at SS on the global routes.
-set stage_delay 28.0
-set arrivals [clock_arrivals slow]
-set hub_mean [lindex [dict get $arrivals hub] 2]
-foreach index {0 1 2 3 4 5 6 7} {
-  set instance u_warp$index
-  set pin $instance/clk
-  set built [[odb::dbDoubleProperty_find $block clock_lead_$instance] getValue]
-  set excess [expr {$hub_mean - [lindex [dict get $arrivals $instance] 1] - $built}]
-  set input_slack [get_property [lindex [find_timing_paths -path_delay max \
-    -to [get_pins $instance/* -filter "direction == input"] -group_path_count 1] 0] slack]
-  set output_slack [get_property [lindex [find_timing_paths -path_delay max \
-    -through [get_pins $instance/* -filter "direction == output"] -group_path_count 1] 0] slack]
-  set delay [expr {min(max(($output_slack - $input_slack) / 2, 0.0), max($excess, 0.0))}]
-  set stages [expr {int(round($delay / $stage_delay))}]
-  lassign [[[$block findInst $instance] findITerm clk] getAvgXY] found x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins [get_pins $pin] \
-      -location [list [um $x] [um $y]] -buffer_name clock_delay_$instance -net_name clock_delay_$instance
+# The 1p1 plan balances the partition pins when its tree is built.
+if {$::env(CLOCK_PLAN) eq "1p0"} {
+  # Balance each partition clock between its inputs and its outputs
+  # Routed, the hub's deep tree slows more than the trunks to the partitions'
+  # pins, which then lead the hub registers by 70 to 110 ps more than the tree
+  # was built for. Delay before a partition's clock pin gives its outputs to
+  # the hub that much less time and its inputs that much more. Each pin gets
+  # the chain of buffers that brings the worst setup slack of its inputs and
+  # of its outputs level, up to the lead that it gained. Restoring the whole
+  # lead left the column sums 130 ps short behind row 2's results, and none
+  # left the feature inputs of u_warp0 160 ps short. Hold is left to the
+  # repair on extracted wires. A BUFx4 stage with its short wire takes 25 to
+  # 31 ps at SS on the global routes.
+  set stage_delay 28.0
+  set arrivals [clock_arrivals slow]
+  set hub_mean [lindex [dict get $arrivals hub] 2]
+  foreach index {0 1 2 3 4 5 6 7} {
+    set instance u_warp$index
+    set pin $instance/clk
+    set built [[odb::dbDoubleProperty_find $block clock_lead_$instance] getValue]
+    set excess [expr {$hub_mean - [lindex [dict get $arrivals $instance] 1] - $built}]
+    set input_slack [get_property [lindex [find_timing_paths -path_delay max \
+      -to [get_pins $instance/* -filter "direction == input"] -group_path_count 1] 0] slack]
+    set output_slack [get_property [lindex [find_timing_paths -path_delay max \
+      -through [get_pins $instance/* -filter "direction == output"] -group_path_count 1] 0] slack]
+    set delay [expr {min(max(($output_slack - $input_slack) / 2, 0.0), max($excess, 0.0))}]
+    set stages [expr {int(round($delay / $stage_delay))}]
+    lassign [[[$block findInst $instance] findITerm clk] getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins [get_pins $pin] \
+        -location [list [um $x] [um $y]] -buffer_name clock_delay_$instance -net_name clock_delay_$instance
+    }
+    puts [format "repair: %s clock %.1f ps early, inputs %.1f ps, outputs %.1f ps, %d delay stages" \
+      $instance $excess $input_slack $output_slack $stages]
   }
-  puts [format "repair: %s clock %.1f ps early, inputs %.1f ps, outputs %.1f ps, %d delay stages" \
-    $instance $excess $input_slack $output_slack $stages]
+  detailed_placement
+  estimate_parasitics -global_routing
+  report_clock_arrivals
 }
-detailed_placement
-estimate_parasitics -global_routing
-report_clock_arrivals
 
 repair_timing -setup -setup_margin 20
 pull_logic

@@ -15,7 +15,7 @@ PSV_WARP_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_SS.lib)
 PSV_TOP_NETLIST ?= build/psv_top/synth/psv_top.v
 PSV_TOP_SDC ?= constraints/psv_top_func.sdc
 
-psv_top_env = PSV_TOP_BUILD=$(PSV_TOP_BUILD) PSV_TOP_THREADS=$(THREADS) \
+psv_top_env = PSV_TOP_BUILD=$(PSV_TOP_BUILD) PSV_TOP_THREADS=$(THREADS) CLOCK_PLAN=$(CLOCK_PLAN) \
   PSV_TOP_NETLIST=$(PSV_TOP_NETLIST) PSV_WARP_LEF=$(PSV_WARP_LEF) PSV_WARP_LIBS="$(PSV_WARP_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
   LIB_FILES="$(LIB_FILES_SS)" TAP_CELL="$(TAP_CELL)" PSV_TOP_SDC=$(PSV_TOP_SDC) DONT_USE="$(DONT_USE)"
@@ -113,7 +113,12 @@ psv_top-route: $(PSV_TOP_BUILD)/6_route.odb
 psv_top-final: $(PSV_TOP_BUILD)/final.odb
 psv_top-gds: $(PSV_TOP_BUILD)/final.gds
 
-$(PSV_TOP_BUILD)/4_cts.odb: $(PSV_TOP_SCRIPTS)/clock.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/3_place.odb
+# The clock plan is a setting, so its stamp changes only with its value
+$(PSV_TOP_BUILD)/clock_plan.sha: FORCE
+	@$(STAMP) $@ --text "$(CLOCK_PLAN)"
+
+$(PSV_TOP_BUILD)/4_cts.odb: $(PSV_TOP_SCRIPTS)/clock.tcl $(PSV_TOP_SCRIPTS)/clock_tree.tcl flow/common/clock_tree.tcl \
+  $(PSV_TOP_BUILD)/clock_plan.sha $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/3_place.odb
 	$(call psv_top_late_stage,clock,4_cts)
 
 $(PSV_TOP_BUILD)/5_groute.odb: $(PSV_TOP_SCRIPTS)/groute.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/4_cts.odb

@@ -11,15 +11,19 @@ buffer_ports -inputs -outputs
 global_connect
 detailed_placement
 
-# Build the tree with the LVT clock buffers. Each SRAM clock pin stays on its
-# ICG in sram_256x128, where the builder balances it with the registers. A pin
-# detached during the build and joined again after it was clocked 65 ps after
-# them, and hold TNS before repair rose from 12 to 42 ns.
-set max_skew 30
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
-  -max_skew $max_skew
-global_connect
-detailed_placement
+if {$::env(CLOCK_PLAN) eq "1p0"} {
+  # Build the tree with the LVT clock buffers. Each SRAM clock pin stays on its
+  # ICG in sram_256x128, where the builder balances it with the registers. A pin
+  # detached during the build and joined again after it was clocked 65 ps after
+  # them, and hold TNS before repair rose from 12 to 42 ns.
+  set max_skew 30
+  clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
+    -max_skew $max_skew
+  global_connect
+  detailed_placement
+} else {
+  source [file join $flow_dir clock_tree.tcl]
+}
 
 # Time the ports from the tree's mean arrival
 set ::clock_tree_built 1

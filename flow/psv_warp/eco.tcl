@@ -22,6 +22,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set ram_clocks [get_pins -hierarchical *u_sram.u_ram/clk]
 set_clock_uncertainty -hold 28 $ram_clocks
+
+# Repair slew on the extracted wires first under the 1p1 plan. Its hold
+# buffers on the write-data nets that reach three macros left six pins up to
+# 150 ps over the slew limit in the first trial.
+if {$::env(CLOCK_PLAN) eq "1p1"} {
+  repair_design
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 unset_clock_uncertainty -hold $ram_clocks

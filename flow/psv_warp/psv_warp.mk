@@ -7,7 +7,7 @@ PSV_WARP_NETLIST ?= build/psv_warp/synth/psv_warp.v
 PSV_WARP_SDC ?= constraints/psv_warp_func.sdc
 PSV_WARP_THREADS := 8
 
-psv_warp_env = BUILD_DIR=$(PSV_WARP_BUILD) THREADS=$(PSV_WARP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+psv_warp_env = BUILD_DIR=$(PSV_WARP_BUILD) THREADS=$(PSV_WARP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PLAN=$(CLOCK_PLAN) \
   NETLIST=$(PSV_WARP_NETLIST) SDC=$(PSV_WARP_SDC) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES_SS)" \
   DONT_USE="$(DONT_USE)" TAP_CELL=$(TAP_CELL)
 
@@ -26,7 +26,12 @@ define psv_warp_stage
 	fi
 endef
 
-PSV_WARP_COMMON := $(PSV_WARP_SCRIPTS)/settings.tcl $(PSV_WARP_SCRIPTS)/setup.tcl $(LIBSET_MANIFEST)
+PSV_WARP_COMMON := $(PSV_WARP_SCRIPTS)/settings.tcl $(PSV_WARP_SCRIPTS)/setup.tcl $(LIBSET_MANIFEST) \
+  $(PSV_WARP_BUILD)/clock_plan.sha
+
+# The clock plan is a setting, so its stamp changes only with its value
+$(PSV_WARP_BUILD)/clock_plan.sha: FORCE
+	@$(STAMP) $@ --text "$(CLOCK_PLAN)"
 
 .PHONY: psv_warp-floorplan psv_warp-place psv_warp-check-floorplan test-check-floorplan psv_warp-clean
 
@@ -84,7 +89,8 @@ endef
 .PHONY: psv_warp-cts
 psv_warp-cts: $(PSV_WARP_BUILD)/cts.odb
 
-$(PSV_WARP_BUILD)/cts.odb: $(PSV_WARP_SCRIPTS)/clock.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/place.odb
+$(PSV_WARP_BUILD)/cts.odb: $(PSV_WARP_SCRIPTS)/clock.tcl $(PSV_WARP_SCRIPTS)/clock_tree.tcl flow/common/clock_tree.tcl \
+  $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/place.odb
 	$(call psv_warp_late_stage,clock)
 
 # Global and detailed route, then repair on the extracted wires

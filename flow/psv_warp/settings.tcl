@@ -39,6 +39,23 @@ set pin_groups {
   scan    {scan_en scan_in* scan_out*}
 }
 
+# The 1p1 clock plan puts the clock pin at the middle of the edge, between the
+# two halves of the result bus, so that the tree's root at the pin is equally
+# far from both ends of the partition.
+if {$::env(CLOCK_PLAN) eq "1p1"} {
+  set pin_groups {
+    config  {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rdata*}
+    issue   {iss_valid iss_plane_first iss_row_first iss_row_last iss_strip iss_prep iss_prep_*}
+    control {rst_n hold}
+    feature {feat_valid feat_data* feat_ready}
+    result_west {res_valid {res_data\[?\]} {res_data\[??\]} {res_data\[1[0-2]?\]} {res_data\[13[0-5]\]}}
+    clock   {clk}
+    result_east {{res_data\[13[6-9]\]} {res_data\[1[4-9]?\]} {res_data\[[2-4]??\]}}
+    status  {sts_*}
+    scan    {scan_en scan_in* scan_out*}
+  }
+}
+
 # power grid
 set supply_pin_layer M5
 set rail_width 0.018
@@ -64,3 +81,25 @@ set scan_out_port scan_out
 set min_routing_layer M2
 set max_routing_layer M5
 set place_density 0.60
+
+# clock tree of the 1p1 plan
+# A leaf drives at most 32 flops within 30 um, which keeps its wire under half
+# of its load. A branch drives at most 16 gates within 50 um. A gate that
+# its branch still reaches more than 30 ps after the mean is fed from the
+# branch's quarter. Leaves are sized for their load (pins and a wire estimated at
+# 0.25 fF/um over their box), so that every edge stays under the clock slew
+# limit.
+set tree_pin_cap 0.5
+set tree_macro_pin_cap 25.0
+set tree_wire_cap 0.25
+set tree_leaf_fanout 32
+set tree_leaf_span 30.0
+set tree_leaf_masters {10 BUFx4_ASAP7_75t_L 20 BUFx8_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 1e9 BUFx16f_ASAP7_75t_L}
+set tree_branch_master BUFx16f_ASAP7_75t_L
+set tree_trunk_master BUFx16f_ASAP7_75t_L
+set tree_branch_fanout 16
+set tree_branch_span 50.0
+set tree_leaf_slew 50.0
+set tree_quarter_levels 2
+set tree_lift_threshold 30.0
+set tree_match_master BUFx2_ASAP7_75t_R
