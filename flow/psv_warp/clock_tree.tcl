@@ -32,7 +32,6 @@ tree_report_cells partition
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
-tree_lift_late clock_branch* $tree_lift_threshold
 tree_size_leaves $tree_leaf_slew $tree_leaf_masters 3
 tree_wide_nets {clock_root_net* clock_quarter_net* clock_branch_net*}
 tree_keep

@@ -84,9 +84,7 @@ set place_density 0.60
 
 # clock tree of the 1p1 plan
 # A leaf drives at most 32 flops within 30 um, which keeps its wire under half
-# of its load. A branch drives at most 16 gates within 50 um. A gate that
-# its branch still reaches more than 30 ps after the mean is fed from the
-# branch's quarter. Leaves are sized for their load (pins and a wire estimated at
+# of its load. A branch drives at most 16 gates within 50 um. Leaves are sized for their load (pins and a wire estimated at
 # 0.25 fF/um over their box), so that every edge stays under the clock slew
 # limit.
 set tree_pin_cap 0.5
@@ -101,5 +99,4 @@ set tree_branch_fanout 16
 set tree_branch_span 50.0
 set tree_leaf_slew 50.0
 set tree_quarter_levels 2
-set tree_lift_threshold 30.0
 set tree_match_master BUFx2_ASAP7_75t_R
