@@ -108,3 +108,95 @@ specification now carries and the testbench run that covers it. Run names are th
      - The base column stops at 158 and the base row at b + 9, and both fractions run
        from 0 to 16. Only coordinates outside the map or window are counted.
      - ``edges``, ``extremes``
+
+Review of the release 1.1 clock plan
+------------------------------------
+
+The plan for shorter clock trees (release 1.1) was reviewed against the requirements,
+the locked limits and the signed-off release 1.0. Each finding below was checked
+against the run records. The runs named here are recorded in *Clock trees*
+(``runs/clock_trees.rst``). Where a run has not been made yet, the cell says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Halving the partition's 823 input-port hold buffers cannot come from the tree.
+       The input ports get no common-path credit, so the derate costs about a tenth of
+       the mean arrival, about 20 ps of the miss of up to 44 ps at FF at 313 ps. A
+       220 ps tree gives back about 6 ps. Only a minimum input delay above 0 (barred),
+       a smaller margin or input registers clocked early (setup lost) would halve the
+       count.
+     - serious
+     - The input-port class is reported, not bounded: its count, its total delay and
+       its miss before repair. The 5 ps margin, the hold cells and the minimum input
+       delay of 0 stay.
+     - hold buffers by class with their delay at FF: release 1.0 and the partition's
+       1p1 trials in the run record; the miss before repair is not yet reported
+   * - C2
+     - Hold repair in a fast-only session cannot see setup at SS, and would pad the
+       input-port ends whose setup at SS (+9.6 ps, five hold buffers deep) is already
+       the partition's worst, at 11 to 14 ps a buffer. The trace behind the 2.9 ps
+       offset agreed to 0.1 ps only at the top's partition pins and core-clock
+       registers.
+     - serious
+     - Repair stays in the two-corner session. The fast-only session is a check at
+       both levels (``make hold-sessions``). The top's final hold margin of 8.5 ps
+       covers the 2.9 ps.
+     - ``make hold-sessions`` on release 1.0 at both levels: the partition passes,
+       and the top reads 33 ends 0.30 to 0.44 ps above sign-off, each with at least
+       78 ps of hold slack; not yet run on a 1p1 layout
+   * - C3
+     - The top's 200 ps synthesis margin covers 150 to 300 um of wire and repeaters
+       from the partitions, not the tree, and a netlist built with it always shows
+       slack.
+     - minor
+     - The margin stays unless a trial synthesis without it, taken to routed timing on
+       the new tree, closes.
+     - not run: the top's new tree has not reached routed timing
+   * - C4
+     - Rows 1 and 2 are placed R180, so row 2's clock pins face row 1's back edge about
+       155 um from the hub strip, and a spine along the strip cannot tap them.
+     - minor
+     - The column tap in the strip drives row 2's pin across row 1 on M5 to M7, and
+       the pins are then brought to one arrival by delay buffers.
+     - pin arrivals of all eight partitions in the top's 1p1 trial (global route)
+   * - C5
+     - The hub's registers cannot be clocked before the partitions' registers, since
+       the partition's minimum input delay of 0 rests on that, so the top's mean falls
+       only as far as the partition pins are clocked earlier.
+     - minor
+     - A delay chain at the root of the hub's tree holds the hub's mean arrival at or
+       after the latest pin's arrival plus the partition's own clock delay from its
+       view.
+     - pin and register arrivals in the top's 1p1 trial; sign-off hold at the
+       partition pins not yet run
+   * - C6
+     - Hold repair and synthesis-margin changes outside the flow setting would change
+       the default release 1.0 build before the new trees sign off.
+     - minor
+     - Every change of the job sits behind ``CLOCK_PLAN``, whose default stays
+       ``1p0``: the partition's pin plan, both trees, the slew repair on extracted
+       wires and the top's pin balancing.
+     - ``make signoff`` with the default setting
+   * - C7
+     - A baseline of two buffer sizes lets the power target be met by moving drive into
+       other cells, and the top had none.
+     - minor
+     - Clock power is every cell that the clock ports reach through buffers, inverters
+       and clock gates, plus the clock nets, at both levels.
+     - clock power rows of the run record
+   * - C8
+     - The partition's height may change with its routed area, which moves the top's
+       outline and the feed points of its sign-off configuration, with 0.17 points of
+       VSS drop in hand.
+     - minor
+     - The top's outline, bump plan and feed points follow, and its IR drop is judged
+       again.
+     - not run: the top has not been signed off on a 1p1 partition

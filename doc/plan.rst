@@ -343,6 +343,55 @@ Top
   channels. The clock enters on the south edge and runs up the same channel to a trunk
   along the hub strip.
 
+Clock trees
+-----------
+
+The flow setting ``CLOCK_PLAN`` chooses how both levels' trees are built. Release 1.0
+(``1p0``, the default) uses the tree builder's stock settings. Its trees are deep:
+about twelve cells from the partition's clock pin to a register (mean 313.0 ps at SS)
+and about twenty from the top's ``clk`` port (mean 613.2 ps), since the hub's
+registers are padded to the partitions' depth. Release 1.1 (``1p1``) builds both
+trees level by level from the floorplan, with every cell placed by the flow's own
+scripts (``flow/common/clock_tree.tcl``). Its targets at SS are a partition mean of at
+most 220 ps from its pin, every partition pin clocked within 230 ps of ``clk``, a top
+mean of at most 450 ps, clock power at least 20% lower at both levels, and no sign-off
+slack lower than release 1.0's.
+
+Partition (``1p1``)
+  The clock pin stands at the middle of the hub edge, between the two halves of the
+  result bus. The root buffer at the pin is then equally far from both ends of the
+  partition. Under ``1p0`` the pin is in the control group near the west end.
+
+  Every register sits behind exactly two cells below the branches: a clock gate and
+  a leaf buffer. A gated word is clustered into groups of at most 32 flops within
+  30 um, and every further group gets a copy of the word's clock gate, which shares
+  the gate's clock, enable and test enable. Each gate and its leaf stand at the
+  centre of the gate's own flops. The 281 free flops are clustered the same way, and
+  each of their leaves has a BUFx2 (RVT) in front that stands in for a gate. A leaf
+  is sized for its load, taken as 0.5 fF a flop pin, 25 fF a macro clock pin and
+  0.25 fF/um over the box around its flops, and sized up after placement where the
+  slew at its flops exceeds 50 ps at SS. The SRAM clock pins hang on their own
+  gates and leaves at the same depth as the flops.
+
+  Gates and stand-ins are clustered under BUFx16f branches of at most 16 within 50 um,
+  the branches are split into four quarters of equal count, and the quarters hang on
+  the root. The root, quarter and branch nets are routed at double width and spacing. Every tree buffer is LVT. An RVT buffer is about a fifth
+  slower, and the tree's leakage is small against its switching power. The tree's
+  cells and nets are kept from later repair.
+
+Top (``1p1``, in development)
+  The trunk runs from the south-edge ``clk`` port up the channel between columns 1
+  and 2 to the hub strip, with a repeater every 160 um. There the spine reaches a tap
+  above each column, which drives the clock pins of rows 0 and 1 and, across row 1 on
+  M5 to M7, the pin of row 2. The hub's registers have the partition's leaf and branch
+  levels, four quarters along the strip, each reached through repeaters of its own,
+  and a delay chain at their root. Long nets are held to M5 to M7 at double width.
+  The flow then brings every partition pin to the latest one's arrival with delay
+  buffers, and holds the hub's mean arrival at or after the latest pin's arrival plus
+  the partition's own clock delay from its timing view, since the partition's minimum
+  input delay of 0 rests on the hub's registers being no earlier than its own. The
+  fabric clock gets leaves and branches in the same way, from its own port.
+
 Port budgets
 ------------
 

@@ -242,3 +242,93 @@ Top, functional, count / delay at FF                                    690 / 11
 Top, all classes, count / delay at FF                                   874 / 14,613.4
 Top, area of all classes                                                73.7 um2
 ======================================================================= ==========================
+
+Release 1.1 trials
+------------------
+
+The trees of the ``1p1`` plan (*Modena-PSV specification*, section Clock trees) were
+built on release 1.0's synthesized netlists. No trial has signed off yet, and the
+default build stays ``1p0``. Each partition trial ran the layout from the floorplan to
+the GDS and sign-off on it. The top was taken to global route only.
+
+Partition, first trees
+  The first tree rooted a buffer at the clock pin, 34 um from the west end of the hub
+  edge, and drove a trunk buffer at the middle. Timed on the placed wires, the pin,
+  root and trunk took 98 ps before the first branch, and registers spread from 131 to
+  682 ps at SS. Three causes were found in the paths. Repair had buffered the nets
+  between the gates and their leaves, which the tree had not kept. Words whose flops
+  lie up to 98 by 102 um apart hung on one gate and leaf, up to 344 ps behind it. A
+  branch of 27 gates carried 88.6 fF. The clock pin then moved to the middle of the
+  hub edge, every 40 um cluster of a word got its own copy of the gate, and the gates
+  were split over 16 branches and four quarters. Registers then spread from 152 to
+  403 ps on the placed wires.
+
+Partition, trial 1
+  Sign-off of slack, clocks and power read a mean arrival of 218.7 ps at SS (313.0
+  ps in release 1.0), one input port end 0.9 ps short of setup, hold at FF +4.2 ps,
+  clock slew up to 158.6 ps at three flops at TT (limit 60 ps), and port skew of
+  108 ps at four capture registers deep in a pin channel (limit 55.6 ps). Power and
+  gate-level simulation stopped, because a gate copy and its net had the same name,
+  which the netlist reader refuses. The copies' nets are now named apart.
+
+Partition, trial 2
+  Branches were clustered by count (16) and span (50 um), leaves were sized for the
+  macro clock pin's 25 fF, and the root, quarter and branch nets were routed at double
+  width. Full sign-off failed on two checks and passed all other checks but ``record``.
+
+  ::
+
+     FAIL  clocks  port_skew/func/SS/core_clk: 0.16168 ns (at most 0.05555),
+                   u_gather.capture_bank[403]$_DFFE_PP_/CLK at 0.3727, mean 0.2111;
+                   7 of 749 port registers over
+     FAIL  electrical  slew/func/SS: 19 pins over; worst hold8618/A 0.4438 ns (at most 0.32)
+
+  The late registers are a word of the gather's capture register in a pin channel,
+  behind a branch whose wire down the channel took 137 ps and a gate 127 ps behind it
+  on the routed wires. The scan chains start at the latest clock group, so such a
+  register also starts a chain and stands on a port path. In trial 2's netlist
+  ``capture_bank[403]`` takes its scan input from ``scan_in[20]`` through nine buffers. The slew misses are on the
+  write-data nets that reach three SRAMs, where hold repair on the extracted wires put
+  buffers behind a weak driver.
+
+Partition, trial 3
+  A gate that its branch reached more than 30 ps after the mean of its level on the
+  placed wires (51 of 404) was hung on the branch's quarter, and the repair on the
+  extracted wires began with a slew repair. Sign-off passed slack again, and the data
+  slew misses were gone, but the lifted gates loaded the quarters' long wires.
+
+  ::
+
+     FAIL  electrical  slew/func/SS: 45 pins over; worst clockgate$_148/CLK 0.5488 ns (at most 0.32)
+
+  The lift was dropped from the flow. The slew repair on the extracted wires stays. The
+  partition of the ``1p1`` plan as committed is trial 2's tree with that repair, and
+  has not been laid out and signed off as such. The clocks check of trial 3 had not
+  reported when this record was written.
+
+Top, first tree
+  The top's tree was built on the trial 2 partition and taken to global route. Before
+  the pins were balanced, the placed wires gave the pins 178 to 321 ps at SS, the
+  latest being ``u_warp6``, about 700 um of wire from the port. The flow then brought
+  every pin to the latest one with delay buffers and set the hub's delay chain from
+  the partition view's clock delay (267.6 ps, the middle of its shortest and longest
+  clock tree path). On the global routes the pins read 373 to 461 ps and the hub's
+  registers 643 to 943 ps (mean 834 ps), with setup 162 ps short at SS and hold
+  122 ps short at FF. The balance made on the placed wires did not hold on the global
+  routes, and both the pin target (230 ps) and the top's mean (450 ps) are far off. The
+  top was not routed further.
+
+=============================================================== ============= =============
+Figure, partition, SS unless named                              Release 1.0   1p1 trial 2
+=============================================================== ============= =============
+Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0
+                                                                / 194.6       / 133.4
+Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1
+Tree cells / area                                               676 / 172.2   850 / 182.0
+Clock power at TT, mW                                           4.306         3.705
+Level power at TT, mW                                           39.832        39.329
+Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6
+Port skew at SS, ps (limit 55.6)                                14.0          161.7
+Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359
+Hold buffers on SRAM pins                                       409           1,050
+=============================================================== ============= =============

@@ -40,3 +40,8 @@ top_final_3e,2026-12-23,psv_top,final,2.9,0.0,5.1,0,0,,pair straps 0.6 um and 0.
 top_signoff_3e,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,full run with --record on the final layout (b37204d): every check passes; drc, lvs and record fail only on their pending rows; IR 1.35% VDD and 1.44% VSS
 top_signoff_final,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,SIGNOFF PASS (30 checks) on the final layout built at b37204d with drc and lvs; IR 1.35% VDD and 1.44% VSS; drc 0 markers beyond the stock rules on 706 of 3528 windows; figures equal to the recorded ones
 release_make_signoff,2026-12-23,both,signoff,18.3,0.0,4.3,0,0,5870.3,make signoff on a clean clone of 0845278: partition and top rebuilt to GDS (top final DEF equal to the signed-off one); SIGNOFF PASS at both levels; own checks pass but targets (partition utilization 54.7% routed)
+warp_1p1_tree_a,2026-12-24,psv_warp,cts,-88.4,-2530.5,-137.8,,,,first 1p1 tree (clock pin at the middle of the hub edge; one gate copy per 40 um cluster; 16 branches by bisection; 4 quarters): registers 152 to 403 ps at SS on placed wires; repair after the tree closed setup +6.7 and hold +5.3 at FF
+warp_1p1_trial1,2026-12-24,psv_warp,signoff,-0.9,-0.9,4.2,0,0,,sign-off slack and clocks only: mean arrival 218.7 ps at SS; 1 input port end 0.9 ps short; port skew 108 ps at 4 channel registers (limit 55.6); clock slew 158.6 ps at 3 pins at TT; power and gatesim stopped on a gate copy that shared its name with its net
+warp_1p1_trial2,2026-12-24,psv_warp,signoff,30.2,0.0,3.6,0,0,4921.2,full sign-off FAIL on clocks (port skew 161.7 ps at 7 of 749 port registers in a pin channel) and electrical (19 data pins up to 444 ps slew behind hold buffers on SRAM write data); mean 211.1 ps SS; clock power 3.705 mW (4.306 in release 1.0); 2200 hold buffers
+top_1p1_tree_a,2026-12-24,psv_top,groute,-162.3,-28157.3,-122.1,,,,1p1 top tree on the trial2 partition: partition pins 373 to 461 ps and hub registers 643 to 943 ps (mean 834) at SS on global routes against targets of 230 and 450; not routed further
+warp_1p1_trial3,2026-12-24,psv_warp,signoff,,,,0,0,,trial 2 with late gates hung on their quarter and slew repair on extracted wires: slack passed; electrical failed on 45 gate clock pins up to 549 ps slew at SS (limit 320) on the quarters' long wires; the lift was dropped

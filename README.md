@@ -15,6 +15,30 @@ two, and the hub strip between rows 0 and 1; the top's M6 and M7 wires cross the
 partitions, and each column's scan chains run straight down to the south edge. The
 routed partition alone is in `doc/psv_warp_layout.png`.
 
+## Release 1.1 (in progress, not released)
+
+Release 1.1 rebuilds both levels' clock trees to make them shorter, with the RTL,
+function, budgets and outline goals of release 1.0. It is not signed off. The flow
+setting `CLOCK_PLAN=1p1` builds the trees by plan (`doc/plan.rst`, section Clock
+trees). The default stays `1p0`, so `make signoff` and `make release` still build the
+signed-off release 1.0; with the default the partition's clock stage gives a DEF
+byte-equal to release 1.0's. `make clock-trees` measures both levels' trees and
+`runs/clock_trees.rst` holds release 1.0's figures and every 1.1 trial.
+
+| Target of release 1.1 | Release 1.0 | 1p1, best so far | Run |
+|---|---|---|---|
+| Partition mean clock arrival at SS (at most 220 ps) | 313.0 ps | 211.1 ps | partition trial 2, sign-off |
+| Partition pin arrival at SS, all eight (at most 230 ps) | 288.1 to 362.9 ps | 373 to 461 ps on global routes | top tree a |
+| Top mean `clk` arrival at SS (at most 450 ps) | 613.2 ps | 834 ps on global routes | top tree a |
+| Clock power at TT, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 3.705 mW (14% lower) | partition trial 2 |
+| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps | partition +30.2 / +3.6 ps | partition trial 2 |
+| Partition hold buffers on input-port registers (reported) | 823 | 359 | partition trial 2 |
+
+Open: the partition's trials fail sign-off on port skew (a word of capture registers
+deep in a pin channel, 161.7 ps against 55.6 ps) and on slew, and give 14% less clock
+power, not 20%. The top's tree is far from its pin and mean targets, and has not been
+routed. The review of this plan is in `doc/design_review.rst` (C1 to C8).
+
 ## Status
 
 **Both levels are signed off on the final layout.** `make release` on a clean clone of
@@ -101,7 +125,9 @@ simulation and equivalence, and the open tools (OpenROAD, Yosys, Verilator, KLay
 | `make release` | `make signoff`, then every hand-off view in `build/handoff/` |
 | `make handoff` | the hand-off views from the current builds and the last sign-off runs |
 | `make hold-buffers` | hold buffers of a layout by class (`HOLD_BUFFERS_DB`) |
-| `make hold-sessions` | fast-corner hold of the routed top read with one corner and with both corners loaded, against sign-off's reading (a trace) |
+| `make hold-sessions` | fast-corner hold of each routed level read with the fast corner alone and with both corners loaded, against sign-off's reading; fails where the fast-only reading is above sign-off's by more than `HOLD_SESSIONS_TOLERANCE` |
+| `make clock-trees` | each level's clock arrivals, stages, tree cells, clock power, skew and hold buffers by class (`CLOCK_TREES_BUILD`, `CLOCK_TREES_LEVELS`) |
+| `make CLOCK_PLAN=1p1 ...` | any layout target with release 1.1's planned clock trees (in progress) |
 | `make psv_warp-views` | the partition from synthesis to its routed GDS and views |
 | `make psv_top-place` | the top from synthesis to placement |
 | `make scan-shift`, `make x-after-reset`, `make flat-timing`, `make latency` | the project's own checks |
