@@ -303,8 +303,10 @@ Partition, trial 3
 
   The lift was dropped from the flow. The slew repair on the extracted wires stays. The
   partition of the ``1p1`` plan as committed is trial 2's tree with that repair, and
-  has not been laid out and signed off as such. The clocks check of trial 3 had not
-  reported when this record was written.
+  has not been laid out and signed off as such. Trial 3's clocks check still failed on
+  port skew, 141.5 ps at SS at 6 of 749 port registers (``capture_bank[189]`` at
+  354.0 ps against a mean of 212.5 ps), so the lift did not cure the late channel
+  words either.
 
 Top, first tree
   The top's tree was built on the trial 2 partition and taken to global route. Before
