@@ -18,6 +18,9 @@ ifeq ($(filter 1p0 1p1,$(CLOCK_PLAN)),)
 $(error CLOCK_PLAN must be 1p0 or 1p1, not '$(CLOCK_PLAN)')
 endif
 
+# The open timer, which stands in for the layout tool's slew reading (scripts/slew_drivers.tcl)
+OPEN_STA ?= sta
+
 # Synthesis settings
 # Gate only words of 32 bits and more: on psv_warp that gave 185 gates and
 # 1.7% less area than 969 gates at 4 bits, with the same slack.

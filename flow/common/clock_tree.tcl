@@ -78,6 +78,40 @@ proc tree_clusters {points max_count max_span} {
   return $groups
 }
 
+# Region of a point: the first region of a {name x0 y0 x1 y1 ...} list that
+# holds it, or else the nearest one. Regions follow the floorplan, such as a
+# logic band and the pin channels between macros, which a wire can't cross
+# sideways below the band.
+proc tree_region {regions x y} {
+  set best ""
+  set best_distance 1e30
+  foreach {name x0 y0 x1 y1} $regions {
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+    if {$dx + $dy < $best_distance} {
+      set best $name
+      set best_distance [expr {$dx + $dy}]
+    }
+  }
+  return $best
+}
+
+# Clusters as tree_clusters makes them, each inside one region
+proc tree_region_clusters {points max_count max_span regions} {
+  if {$regions eq ""} {
+    return [tree_clusters $points $max_count $max_span]
+  }
+  set groups [dict create]
+  foreach point $points {
+    dict lappend groups [tree_region $regions [lindex $point 1] [lindex $point 2]] $point
+  }
+  set clusters {}
+  dict for {name group} $groups {
+    lappend clusters {*}[tree_clusters $group $max_count $max_span]
+  }
+  return $clusters
+}
+
 # Split points into 2^levels groups of equal count
 proc tree_bisect {points levels} {
   if {$levels == 0 || [llength $points] <= 1} {
@@ -151,7 +185,11 @@ proc tree_master {load masters} {
 proc tree_report_cells {label} {
   set block [ord::get_db_block]
   set counts [dict create]
-  foreach name $::tree_cells {
+  set names $::tree_cells
+  if {[info exists ::tree_sizes]} {
+    lappend names {*}[dict keys $::tree_sizes]
+  }
+  foreach name $names {
     dict incr counts [[[$block findInst $name] getMaster] getName]
   }
   foreach master [lsort [dict keys $counts]] {
@@ -181,13 +219,17 @@ proc tree_copy_gate {gate iterms name} {
 }
 
 # Build the register levels of a clock net: gates, leaves and branches
-# Every cluster of a gated word gets a gate of its own at its centre, with its
-# leaf beside it. Free flops are clustered under leaves with a small buffer in
-# front, which stands in for a gate, so that both kinds sit at one depth. The
-# gates and stand-ins are then clustered under branches, each driven from its
-# centre. Pins in skip stay on the net. Returns the branch buffers' input
-# pins.
+# Every cluster of a gated word gets a gate of its own at its centre. With
+# gate_masters in the settings, the gate drives its cluster itself, sized for
+# the load, and free flops are clustered under leaves, so that a gate and a
+# leaf sit at one depth. Without them, each gate gets a leaf beside it and free
+# flops get a leaf with a small buffer in front, which stands in for a gate.
+# The gates and leaves or stand-ins are then clustered under branches, each
+# driven from its centre. With regions in the settings, no cluster spans two.
+# Pins in skip stay on the net. Returns the branch buffers' input pins.
 proc tree_build_registers {net gate_pattern skip settings} {
+  set regions {}
+  set gate_masters {}
   dict with settings {}
   set gates {}
   set free {}
@@ -206,42 +248,56 @@ proc tree_build_registers {net gate_pattern skip settings} {
   set copies 0
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
-    set clusters [tree_clusters [tree_points [tree_loads $gated]] $leaf_fanout $leaf_span]
+    set clusters [tree_region_clusters [tree_points [tree_loads $gated]] $leaf_fanout $leaf_span $regions]
     foreach cluster [lrange $clusters 1 end] {
       lappend gates [tree_copy_gate $gate [lmap point $cluster {lindex $point 0}] [$gate getName]_copy[incr copies]]
     }
   }
 
-  # Place each gate and its leaf at the centre of the gate's sinks
+  # Place each gate at the centre of its sinks, and size it or put its leaf
+  # beside it
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     lappend ::tree_nets [$gated getName]
     set points [tree_points [tree_loads $gated]]
     set centre [tree_centre $points]
     tree_move $gate $centre
-    set master [tree_master [tree_load $points $pin_cap $macro_pin_cap $wire_cap] $leaf_masters]
-    tree_drive [lmap point $points {lindex $point 0}] $master $centre clock_leaf
+    set load [tree_load $points $pin_cap $macro_pin_cap $wire_cap]
+    if {$gate_masters ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster [tree_master $load $gate_masters]]
+      dict set ::tree_sizes [$gate getName] $gate_masters
+    } else {
+      tree_drive [lmap point $points {lindex $point 0}] [tree_master $load $leaf_masters] $centre clock_leaf
+    }
   }
 
-  # Cluster the free flops under leaves with a stand-in each
+  # Cluster the free flops under leaves, with a stand-in each where gates
+  # have leaves of their own
   set stand_ins {}
-  foreach cluster [tree_clusters [tree_points $free] $leaf_fanout $leaf_span] {
+  foreach cluster [tree_region_clusters [tree_points $free] $leaf_fanout $leaf_span $regions] {
     set master [tree_master [tree_load $cluster $pin_cap $macro_pin_cap $wire_cap] $leaf_masters]
     set leaf [tree_drive [lmap point $cluster {lindex $point 0}] $master [tree_centre $cluster] clock_leaf]
-    lappend stand_ins [tree_drive [list $leaf] $match_master [tree_iterm_point $leaf] clock_match]
+    if {$gate_masters ne ""} {
+      lappend stand_ins $leaf
+    } else {
+      lappend stand_ins [tree_drive [list $leaf] $match_master [tree_iterm_point $leaf] clock_match]
+    }
   }
   puts "clock tree [$net getName]: [llength $gates] gates ($copies copies), [llength $free] free flops under [llength $stand_ins] leaves"
 
-  # Group the gates and stand-ins under branches
+  # Group the gates and leaves or stand-ins under branches
   set sinks [concat [lmap gate $gates {$gate findITerm CLK}] $stand_ins]
   set branches {}
-  foreach group [tree_clusters [tree_points $sinks] $branch_fanout $branch_span] {
+  foreach group [tree_region_clusters [tree_points $sinks] $branch_fanout $branch_span $regions] {
     lappend branches [tree_drive [lmap point $group {lindex $point 0}] $branch_master [tree_centre $group] clock_branch]
   }
   return $branches
 }
 
 # Keep the tree's cells and nets from later repair
+# The gates stay free: kept, they barred repair from buffering the scan
+# enable and enable nets that they share with the flops (scan enable slew
+# up to 388 ps at SS in partition trial 4, limit 320 ps).
 proc tree_keep {} {
   foreach name $::tree_cells {
     set_dont_touch [get_cells [string map {\[ \\[ \] \\]} $name]]
@@ -251,20 +307,29 @@ proc tree_keep {} {
   }
 }
 
-# Size each leaf up until the slew at its sinks is within a limit
-# The leaves were sized from an estimate of their wire. Timed on the placed
-# wires, a leaf whose sinks see a slower edge than the limit takes the next
-# size of its list, for a few rounds.
+# Size each leaf, and each gate that drives its sinks, up until the slew at
+# its sinks is within a limit
+# They were sized from an estimate of their wire. Timed on the placed wires,
+# a driver whose sinks see a slower edge than the limit takes the next size of
+# its list, for a few rounds. Leaves take leaf masters, and gates the list
+# that ::tree_sizes gives them.
 proc tree_size_leaves {limit masters rounds} {
   set block [ord::get_db_block]
-  set sizes [lmap {load master} $masters {set master}]
+  set drivers {}
+  foreach name $::tree_cells {
+    if {[string match clock_leaf* $name]} {
+      lappend drivers $name [lmap {load master} $masters {set master}]
+    }
+  }
+  if {[info exists ::tree_sizes]} {
+    dict for {name list} $::tree_sizes {
+      lappend drivers $name [lmap {load master} $list {set master}]
+    }
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set resized 0
-    foreach name $::tree_cells {
-      if {![string match clock_leaf* $name]} {
-        continue
-      }
+    foreach {name sizes} $drivers {
       set inst [$block findInst $name]
       set worst 0.0
       foreach iterm [tree_loads [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]] {
@@ -279,7 +344,7 @@ proc tree_size_leaves {limit masters rounds} {
         incr resized
       }
     }
-    puts "clock tree: leaf sizing round $round, $resized leaves one size up"
+    puts "clock tree: sizing round $round, $resized leaves and gates one size up"
     if {$resized == 0} {
       break
     }

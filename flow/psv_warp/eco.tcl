@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set stage_db route.odb
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
+source [file join $flow_dir .. common slew_sizing.tcl]
 
 # Time the routed layout
 annotate_extracted [file join $build_dir route.spef]
@@ -25,8 +26,18 @@ set_clock_uncertainty -hold 28 $ram_clocks
 
 # Repair slew on the extracted wires first under the 1p1 plan. Its hold
 # buffers on the write-data nets that reach three macros left six pins up to
-# 150 ps over the slew limit in the first trial.
+# 150 ps over the slew limit in the first trial. The layout tool reads slew
+# low on long, heavily loaded nets, so the open timer lists the drivers of
+# nets that come within a tenth of the limit on these wires, and each takes
+# a larger size first (scripts/slew_drivers.tcl).
 if {$::env(CLOCK_PLAN) eq "1p1"} {
+  set slew_netlist [file join $build_dir eco_slew.v]
+  set slew_list [file join $build_dir reports eco_slew_drivers.txt]
+  write_verilog $slew_netlist
+  exec env SLEW_LIBS=$::env(LIB_FILES) SLEW_NETLIST=$slew_netlist SLEW_TOP=psv_warp \
+    SLEW_SPEF=[file join $build_dir route.spef] SLEW_SDC=$::env(SDC) SLEW_LIMIT=$slew_limit SLEW_SHARE=0.9 \
+    SLEW_OUT=$slew_list $::env(OPEN_STA) -no_init -exit [file join $flow_dir .. .. scripts slew_drivers.tcl] >@ stdout
+  size_slew_drivers $slew_list
   repair_design
 }
 repair_timing -setup -setup_margin 5

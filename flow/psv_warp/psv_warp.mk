@@ -9,7 +9,7 @@ PSV_WARP_THREADS := 8
 
 psv_warp_env = BUILD_DIR=$(PSV_WARP_BUILD) THREADS=$(PSV_WARP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PLAN=$(CLOCK_PLAN) \
   NETLIST=$(PSV_WARP_NETLIST) SDC=$(PSV_WARP_SDC) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES_SS)" \
-  DONT_USE="$(DONT_USE)" TAP_CELL=$(TAP_CELL)
+  DONT_USE="$(DONT_USE)" TAP_CELL=$(TAP_CELL) OPEN_STA=$(OPEN_STA)
 
 # Run one stage script with its log
 define psv_warp_stage
@@ -104,7 +104,8 @@ $(PSV_WARP_BUILD)/groute.odb: $(PSV_WARP_SCRIPTS)/groute.tcl $(PSV_WARP_CORNERS)
 $(PSV_WARP_BUILD)/route.odb: $(PSV_WARP_SCRIPTS)/route.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/groute.odb
 	$(call psv_warp_late_stage,route)
 
-$(PSV_WARP_BUILD)/eco.odb: $(PSV_WARP_SCRIPTS)/eco.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/route.odb
+$(PSV_WARP_BUILD)/eco.odb: $(PSV_WARP_SCRIPTS)/eco.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/route.odb \
+  flow/common/slew_sizing.tcl scripts/slew_drivers.tcl
 	$(call psv_warp_late_stage,eco)
 
 # Final database, netlist and GDS

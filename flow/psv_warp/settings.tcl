@@ -77,6 +77,10 @@ set clock_gate_test_pin SE
 set scan_in_port scan_in
 set scan_out_port scan_out
 
+# Slew limit of the kit's cells at SS in ps, which sign-off's electrical
+# check holds every pin to
+set slew_limit 320.0
+
 # placement and routing
 set min_routing_layer M2
 set max_routing_layer M5
@@ -100,3 +104,7 @@ set tree_branch_span 50.0
 set tree_leaf_slew 50.0
 set tree_quarter_levels 2
 set tree_match_master BUFx2_ASAP7_75t_R
+# Each gate drives its own cluster, sized for the load from the LVT gates, so
+# that a gate stands at the depth of a free flops' leaf and the tree has no
+# leaf behind a gate.
+set tree_gate_masters {5 ICGx1_ASAP7_75t_L 10 ICGx2_ASAP7_75t_L 15 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L 1e9 ICGx5_ASAP7_75t_L}
