@@ -61,6 +61,24 @@ if {$::env(CLOCK_PLAN) eq "1p0"} {
   detailed_placement
   estimate_parasitics -global_routing
   report_clock_arrivals
+} else {
+  # Balance the partition pins and the hub again on the global routes, which
+  # in top trial 4 put the pins 20 to 60 ps from where the placed wires had
+  # them. The tree's stage left each one stage short.
+  source [file join [file dirname [file dirname [file normalize [info script]]]] common clock_tree.tcl]
+  source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+  set ::tree_cells {}
+  set ::tree_nets {}
+  set ::tree_delay_master BUFx4_ASAP7_75t_L
+  proc estimate_clock_wires {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    read_constraints
+    global_route -start_incremental
+  }
+  balance_partition_pins 26.0 0
+  balance_hub 26.0 0
+  tree_keep
 }
 
 repair_timing -setup -setup_margin 20

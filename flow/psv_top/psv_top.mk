@@ -118,10 +118,12 @@ $(PSV_TOP_BUILD)/clock_plan.sha: FORCE
 	@$(STAMP) $@ --text "$(CLOCK_PLAN)"
 
 $(PSV_TOP_BUILD)/4_cts.odb: $(PSV_TOP_SCRIPTS)/clock.tcl $(PSV_TOP_SCRIPTS)/clock_tree.tcl flow/common/clock_tree.tcl \
+  $(PSV_TOP_SCRIPTS)/clock_balance.tcl \
   $(PSV_TOP_BUILD)/clock_plan.sha $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/3_place.odb
 	$(call psv_top_late_stage,clock,4_cts)
 
-$(PSV_TOP_BUILD)/5_groute.odb: $(PSV_TOP_SCRIPTS)/groute.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/4_cts.odb
+$(PSV_TOP_BUILD)/5_groute.odb: $(PSV_TOP_SCRIPTS)/groute.tcl $(PSV_TOP_SCRIPTS)/clock_balance.tcl flow/common/clock_tree.tcl \
+  $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/4_cts.odb
 	$(call psv_top_late_stage,groute,5_groute)
 
 $(PSV_TOP_BUILD)/6_route.odb: $(PSV_TOP_SCRIPTS)/route.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/5_groute.odb
