@@ -71,7 +71,7 @@ ci:
 
 # Stop early when a design tool or an open tool is missing
 check-tools:
-	@for command in $(TOOL_COMMANDS) signoff openroad yosys verilator klayout python3 taskset; do \
+	@for command in $(TOOL_COMMANDS) $(OPEN_STA) signoff openroad yosys verilator klayout python3 taskset; do \
 	  command -v $$command > /dev/null || { echo "check-tools: $$command is not installed"; exit 1; }; \
 	done
 	@test -d "$(PLATFORM_DIR)" || { echo "check-tools: no kit platform folder at '$(PLATFORM_DIR)' (set FLOW_HOME or PLATFORM_DIR)"; exit 1; }

@@ -183,15 +183,19 @@ against the run records. The runs named here are recorded in *Clock trees*
      - minor
      - Every change of the job sits behind ``CLOCK_PLAN``, whose default stays
        ``1p0``: the partition's pin plan, both trees, the slew repair on extracted
-       wires and the top's pin balancing.
-     - ``make signoff`` with the default setting
+       wires (with the open timer's driver list) and the top's pin balancing.
+     - the partition's clock stage under the default setting gave a DEF byte-equal to
+       release 1.0's, checked on the first and on the second tree design; ``make
+       signoff`` with the default setting was not rerun
    * - C7
      - A baseline of two buffer sizes lets the power target be met by moving drive into
        other cells, and the top had none.
      - minor
      - Clock power is every cell that the clock ports reach through buffers, inverters
        and clock gates, plus the clock nets, at both levels.
-     - clock power rows of the run record
+     - clock power rows of the run record: partition 4.306 mW in release 1.0, 3.705 mW
+       in trial 2 and 2.793 mW in trial 4 (sign-off's figure); the top's 1p1 clock
+       power not yet measured
    * - C8
      - The partition's height may change with its routed area, which moves the top's
        outline and the feed points of its sign-off configuration, with 0.17 points of

@@ -362,35 +362,66 @@ Partition (``1p1``)
   result bus. The root buffer at the pin is then equally far from both ends of the
   partition. Under ``1p0`` the pin is in the control group near the west end.
 
-  Every register sits behind exactly two cells below the branches: a clock gate and
-  a leaf buffer. A gated word is clustered into groups of at most 32 flops within
-  30 um, and every further group gets a copy of the word's clock gate, which shares
-  the gate's clock, enable and test enable. Each gate and its leaf stand at the
-  centre of the gate's own flops. The 281 free flops are clustered the same way, and
-  each of their leaves has a BUFx2 (RVT) in front that stands in for a gate. A leaf
-  is sized for its load, taken as 0.5 fF a flop pin, 25 fF a macro clock pin and
-  0.25 fF/um over the box around its flops, and sized up after placement where the
-  slew at its flops exceeds 50 ps at SS. The SRAM clock pins hang on their own
-  gates and leaves at the same depth as the flops.
+  The floorplan gives the tree its regions: the logic band above the macros and the
+  four pin channels between the macro pairs. Below the band a wire cannot cross a
+  macro sideways (M4 is blocked there and M5 runs north), so no cluster of the tree
+  spans two regions. In the second trial design a branch joined a deep channel word
+  to gates in the next channel, and its wire ran up to the band and back down (137 ps
+  of wire and a 127 ps gate behind it on the routed wires).
 
-  Gates and stand-ins are clustered under BUFx16f branches of at most 16 within 50 um,
-  the branches are split into four quarters of equal count, and the quarters hang on
-  the root. The root, quarter and branch nets are routed at double width and spacing. Every tree buffer is LVT. An RVT buffer is about a fifth
-  slower, and the tree's leakage is small against its switching power. The tree's
-  cells and nets are kept from later repair.
+  A gated word is clustered, within each region, into groups of at most 32 flops
+  within 30 um, and every further group gets a copy of the word's clock gate, which
+  shares the gate's clock, enable and test enable. Each gate stands at the centre of
+  its own flops and drives them itself: it is sized for its load (0.5 fF a flop pin,
+  25 fF a macro clock pin and 0.25 fF/um over the box around its flops) from the LVT
+  gates ICGx1 to ICGx5, and sized up after placement where the slew at its flops
+  exceeds 50 ps at SS. The 281 free flops are clustered the same way under LVT leaf
+  buffers, which stand at the gates' depth. With no leaf behind a gate, every register
+  sits one cell below its branch. The SRAM clock pins hang on their own gates at the
+  same depth.
+
+  Gates and leaves are clustered under BUFx16f branches of at most 16 within 50 um,
+  each region apart. Each channel's branches hang on one buffer at the channel's
+  mouth, so that their nets run straight down the channel. The band's branches and the
+  four mouths are split into four quarters of equal count, each driven from its centre
+  kept inside the band, and the quarters hang on the root. The root, quarter, mouth
+  and branch nets are routed at double width and spacing where the router can. Every
+  tree buffer is LVT: an RVT buffer is about a fifth slower, and the tree's leakage is
+  small against its switching power. The tree's buffers and nets are kept from later
+  repair; the gates stay free, since kept gates barred repair from buffering the scan
+  enable and enable nets that they share with the flops.
+
+  The layout tool reads slew low on long, heavily loaded nets (154 ps where the
+  sign-off timer read 343 ps, limit 320 ps, on one scan enable net). Under ``1p1`` the
+  ECO stage therefore times the routed wires with the open timer first
+  (``scripts/slew_drivers.tcl``) and sizes up the driver of every net with a pin
+  within a tenth of the limit (``flow/common/slew_sizing.tcl``).
 
 Top (``1p1``, in development)
-  The trunk runs from the south-edge ``clk`` port up the channel between columns 1
-  and 2 to the hub strip, with a repeater every 160 um. There the spine reaches a tap
-  above each column, which drives the clock pins of rows 0 and 1 and, across row 1 on
-  M5 to M7, the pin of row 2. The hub's registers have the partition's leaf and branch
-  levels, four quarters along the strip, each reached through repeaters of its own,
-  and a delay chain at their root. Long nets are held to M5 to M7 at double width.
-  The flow then brings every partition pin to the latest one's arrival with delay
-  buffers, and holds the hub's mean arrival at or after the latest pin's arrival plus
-  the partition's own clock delay from its timing view, since the partition's minimum
-  input delay of 0 rests on the hub's registers being no earlier than its own. The
-  fabric clock gets leaves and branches in the same way, from its own port.
+  The trunk runs from a buffer at the south-edge ``clk`` port up the channel between
+  columns 1 and 2 to two buffers in the hub strip. The west one drives one wire past
+  column 1's tap to a repeater that reaches column 0's tap, and the east one drives
+  column 2's tap and the hub's root. Repeaters stand at most 200 um apart. Each tap
+  drives the clock pins of rows 0 and 1 and, across row 1, the pin of row 2. The
+  trunk and taps are held to M5 to M7 and the runs along the strip to M6 and M7, at
+  double width where the router can. The hub's registers have the partition's gate
+  and branch levels, four quarters along the strip, each reached through repeaters
+  of its own, and a delay chain at their root.
+
+  The tree's stage brings every partition pin to the latest one's arrival with BUFx4
+  delay stages, and holds the hub's mean arrival at or after the latest pin's arrival
+  plus the partition's own clock delay from its timing view, since the partition's
+  minimum input delay of 0 rests on the hub's registers being no earlier than its
+  own. It stops one stage short of each, and global routing adds the stages that its
+  wires show to be missing (``flow/psv_top/clock_balance.tcl``): on the placed wires
+  the pins had come out 20 to 60 ps from where global routing put them. The fabric
+  clock gets gates and branches in the same way, from its own port.
+
+  The routed wires of the tree came out at default width (the router tapered every
+  segment of the double-width nets), so the strip's horizontal runs take about
+  0.25 ps/um on M6, and ``u_warp6``'s pin is 712 um of Manhattan distance from
+  ``clk``. With buffers every 150 to 200 um that alone is about 250 ps at SS, over the
+  230 ps target.
 
 Port budgets
 ------------

@@ -320,17 +320,69 @@ Top, first tree
   routes, and both the pin target (230 ps) and the top's mean (450 ps) are far off. The
   top was not routed further.
 
-=============================================================== ============= =============
-Figure, partition, SS unless named                              Release 1.0   1p1 trial 2
-=============================================================== ============= =============
-Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0
-                                                                / 194.6       / 133.4
-Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1
-Tree cells / area                                               676 / 172.2   850 / 182.0
-Clock power at TT, mW                                           4.306         3.705
-Level power at TT, mW                                           39.832        39.329
-Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6
-Port skew at SS, ps (limit 55.6)                                14.0          161.7
-Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359
-Hold buffers on SRAM pins                                       409           1,050
-=============================================================== ============= =============
+Partition, trial 4 (second tree design)
+  The tree was rebuilt from the floorplan's regions (``doc/plan.rst``, section Clock
+  trees): no cluster spans the band and a channel or two channels, each channel's
+  branches hang on a buffer at its mouth, the quarters' buffers stay in the band, and
+  every gate drives its own flops, sized from ICGx1 to ICGx5 (LVT), so the leaves
+  behind the gates are gone. On the global routes of the tree's stage the registers
+  spread from 163 to 254 ps at SS (150 to 427 ps in trial 2). A three-check trial
+  first showed that sign-off's equiv check takes the larger LVT gates. Full sign-off
+  (partition build ``psv_warp_t4``, run with ``-j 6``) passed every check but
+  ``electrical`` and ``record``:
+
+  ::
+
+     PASS  clocks  port skew 40.8 ps (at most 55.6), clock slew 53.0 ps at TT
+     PASS  slack   setup +34.9 ps at SS, hold +4.2 ps at FF
+     PASS  power   38.336 mW, clock power 2.793 mW
+     FAIL  electrical  slew/func/SS: 34 pins over; worst clockgate$_156/SE 0.388 ns (at most 0.32)
+
+  The mean arrival was 179.2 ps at SS, 138.1 at TT and 115.7 at FF (sign-off's
+  ``clock_arrival_core_clk_func_*``). The slew misses are on scan enable nets that the
+  gate copies lengthen. The gates had been kept from repair with the tree; they were
+  then left free.
+
+Partition, trial 5
+  Trial 4 with the gates free. Full sign-off again failed only ``electrical`` (30 pins
+  over, worst ``clockgate$_156/SE`` 343 ps) and ``record``. The layout tool read
+  154 ps at that pin on the same wires; the open timer (OpenSTA 3.1.0) read 343 ps,
+  as sign-off did. The ECO stage under ``1p1`` now lists, with the open timer, the
+  driver of every net with a pin within a tenth of the slew limit on the routed wires
+  and sizes it up (``scripts/slew_drivers.tcl``, ``flow/common/slew_sizing.tcl``). On
+  trial 5's routed wires it listed 100 drivers (488 pins at or above 288 ps) and sized
+  up all 100; the ECO's timing stayed at setup +49.1 ps at SS and hold +10.6 ps at FF
+  in the flow (trial 6). Trial 6's sign-off was started and had not finished when this
+  record was written.
+
+Top, trials 4 and 5
+  The top's tree was rebuilt on trial 4's partition view: one buffer at the port, two
+  at the trunk's end, repeaters at most 200 um apart and none at a run's start, the
+  hub's gates driving their own flops. On the extracted wires of trial 4's route the
+  partition pins read 337.7 (``u_warp6``) to 376.7 ps at SS after balancing, and
+  setup at SS was 215 ps short on the column sums behind nine hold buffers that
+  global routing had added where the balance from the placed wires did not hold. The
+  strip's horizontal runs were the slow part: 65 ps for the 120 um from the trunk's
+  end to column 1's tap, where a tap's 178 um run on M7 across row 1 took 25 ps. The
+  routed wires of the double-width nets came out at default width (every segment
+  tapered). Trial 5 held the strip's runs to M6 and M7: its route read the pins at
+  321.4 to 359.8 ps (setup 64 ps short at SS before the finishing repair). The flow
+  then moved the last balancing step to global routing, which on trial 5's global
+  routes brought the eight pins to 387 to 405 ps at SS. That top was not routed
+  further nor signed off.
+
+=============================================================== ============= ============= =============
+Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4
+=============================================================== ============= ============= =============
+Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0 179.2 / 138.1
+                                                                / 194.6       / 133.4       / 115.7
+Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1 not measured
+Tree cells / area                                               676 / 172.2   850 / 182.0   not measured
+Clock power at TT, mW                                           4.306         3.705         2.793
+Level power at TT, mW                                           39.832        39.329        38.336
+Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6  +34.9 / +4.2
+Port skew at SS, ps (limit 55.6)                                14.0          161.7         40.8
+Clock slew at TT, ps (limit 60)                                 not listed    not listed    53.0
+Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359   not measured
+Hold buffers on SRAM pins                                       409           1,050         not measured
+=============================================================== ============= ============= =============

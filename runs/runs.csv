@@ -45,3 +45,7 @@ warp_1p1_trial1,2026-12-24,psv_warp,signoff,-0.9,-0.9,4.2,0,0,,sign-off slack an
 warp_1p1_trial2,2026-12-24,psv_warp,signoff,30.2,0.0,3.6,0,0,4921.2,full sign-off FAIL on clocks (port skew 161.7 ps at 7 of 749 port registers in a pin channel) and electrical (19 data pins up to 444 ps slew behind hold buffers on SRAM write data); mean 211.1 ps SS; clock power 3.705 mW (4.306 in release 1.0); 2200 hold buffers
 top_1p1_tree_a,2026-12-24,psv_top,groute,-162.3,-28157.3,-122.1,,,,1p1 top tree on the trial2 partition: partition pins 373 to 461 ps and hub registers 643 to 943 ps (mean 834) at SS on global routes against targets of 230 and 450; not routed further
 warp_1p1_trial3,2026-12-24,psv_warp,signoff,,,,0,0,,trial 2 with late gates hung on their quarter and slew repair on extracted wires: slack passed; electrical failed on 45 gate clock pins up to 549 ps slew at SS (limit 320) on the quarters' long wires; the lift was dropped
+warp_1p1_trial4,2026-12-24,psv_warp,signoff,34.9,0.0,4.2,0,0,4792.4,second tree design (floorplan regions; channel mouths; gates drive their own flops; no leaf behind a gate): full sign-off passed all but electrical (34 scan enable pins up to 388 ps slew at SS behind kept gates) and record; mean 179.2 ps SS; port skew 40.8 ps; clock power 2.793 mW (4.306 in release 1.0)
+warp_1p1_trial5,2026-12-24,psv_warp,signoff,,,,0,0,,trial 4 with the gates free of the tree's dont-touch: full sign-off failed only electrical (30 pins up to 343 ps; the layout tool read 154 ps at the worst pin) and record
+top_1p1_trial4,2026-12-24,psv_top,route,-215.5,-13670.4,-6.1,,,,second top tree on the trial 4 partition: routed pins 337.7 to 376.7 ps at SS; strip runs 65 ps for 120 um; routed double-width nets came out at default width; not finished
+top_1p1_trial5,2026-12-24,psv_top,route,-64.1,-788.4,14.8,,,,trial 4 with the strip runs held to M6 and M7: routed pins 321.4 to 359.8 ps at SS before the finishing repair; not finished
