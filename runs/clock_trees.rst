@@ -352,8 +352,20 @@ Partition, trial 5
   and sizes it up (``scripts/slew_drivers.tcl``, ``flow/common/slew_sizing.tcl``). On
   trial 5's routed wires it listed 100 drivers (488 pins at or above 288 ps) and sized
   up all 100; the ECO's timing stayed at setup +49.1 ps at SS and hold +10.6 ps at FF
-  in the flow (trial 6). Trial 6's sign-off was started and had not finished when this
-  record was written.
+  in the flow (trial 6). Trial 6's full sign-off (build ``psv_warp_t6``, ``-j 5``, without
+  ``--record``) passed 28 checks and failed only ``record``, whose recorded figures
+  are release 1.0's:
+
+  ::
+
+     PASS  electrical   13 of 13 items passed
+     PASS  clocks       port skew 42.3 ps, clock slew 51.9 ps at TT
+     PASS  slack        setup +51.0 ps at SS, hold +10.0 ps at FF
+     PASS  power        38.397 mW, clock power 2.794 mW
+     SIGNOFF FAIL psv_warp (not signed off): 28 passed; failed: record
+
+  Its mean arrival was 178.8 ps at SS, 137.8 at TT and 115.4 at FF, cell area
+  4,877.2 um2 and static IR drop 0.27%.
 
 Top, trials 4 and 5
   The top's tree was rebuilt on trial 4's partition view: one buffer at the port, two

@@ -49,3 +49,4 @@ warp_1p1_trial4,2026-12-24,psv_warp,signoff,34.9,0.0,4.2,0,0,4792.4,second tree 
 warp_1p1_trial5,2026-12-24,psv_warp,signoff,,,,0,0,,trial 4 with the gates free of the tree's dont-touch: full sign-off failed only electrical (30 pins up to 343 ps; the layout tool read 154 ps at the worst pin) and record
 top_1p1_trial4,2026-12-24,psv_top,route,-215.5,-13670.4,-6.1,,,,second top tree on the trial 4 partition: routed pins 337.7 to 376.7 ps at SS; strip runs 65 ps for 120 um; routed double-width nets came out at default width; not finished
 top_1p1_trial5,2026-12-24,psv_top,route,-64.1,-788.4,14.8,,,,trial 4 with the strip runs held to M6 and M7: routed pins 321.4 to 359.8 ps at SS before the finishing repair; not finished
+warp_1p1_trial6,2026-12-24,psv_warp,signoff,51.0,0.0,10.0,0,0,4877.2,trial 5 with the ECO's open-timer slew step (100 drivers sized up): full sign-off passed 28 checks and failed only record (release 1.0's figures); mean 178.8 ps SS; port skew 42.3 ps; clock slew 51.9 ps; clock power 2.794 mW; IR 0.27%

@@ -27,24 +27,23 @@ byte-equal to release 1.0's. `make clock-trees` measures both levels' trees and
 
 | Target of release 1.1 | Release 1.0 | 1p1, best so far | Run |
 |---|---|---|---|
-| Partition mean clock arrival at SS (at most 220 ps) | 313.0 ps | 179.2 ps (TT 138.1, FF 115.7) | partition trial 4, sign-off |
+| Partition mean clock arrival at SS (at most 220 ps) | 313.0 ps | 178.8 ps (TT 137.8, FF 115.4) | partition trial 6, sign-off |
 | Partition pin arrival at SS, all eight (at most 230 ps) | 288.1 to 362.9 ps | 321.4 to 359.8 ps on extracted wires | top trial 5, route stage |
 | Top mean `clk` arrival at SS (at most 450 ps) | 613.2 ps | not measured on a finished top | none |
-| Clock power at TT, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 2.793 mW (35% lower); top not measured | partition trial 4 |
-| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps | partition +34.9 / +4.2 ps | partition trial 4 |
-| Partition port skew at SS (limit 55.6 ps) | 14.0 ps | 40.8 ps | partition trial 4 |
+| Clock power at TT, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 2.794 mW (35% lower); top not measured | partition trial 6 |
+| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps | partition +51.0 / +10.0 ps | partition trial 6 |
+| Partition port skew at SS (limit 55.6 ps) | 14.0 ps | 42.3 ps | partition trial 6 |
 | Partition hold buffers on input-port registers (reported) | 823 | 359 (trial 2; not counted since) | partition trial 2 |
 
-Open: no 1p1 build is signed off at either level. The partition's second tree design
-(trial 4) passed every sign-off check but `electrical` (scan enable slew up to 388 ps
-at SS, limit 320 ps) and `record`; the layout tool reads such slews at about half of
-sign-off's, so the ECO stage under `1p1` now sizes up the drivers that the open timer
-(OpenSTA) lists near the limit, which was run through the ECO on trial 5's routed
-wires but whose sign-off had not finished when this was written. The top's tree is
-routed but not finished or signed off: the strip's horizontal runs came out at default
-width and slow, and `u_warp6`'s pin, 712 um from `clk`, cannot reach 230 ps on such
-wires. The review of this plan is in `doc/design_review.rst` (C1 to C8); the trials are
-in `runs/clock_trees.rst`.
+Partition: the second tree design with the ECO's slew step (trial 6, layout built
+from commit `2ad36a1`'s scripts under `CLOCK_PLAN=1p1`) passed 28 sign-off checks and
+failed only `record`, whose recorded figures are release 1.0's; it has not been
+signed off with `--record` in a release run. Open: the top's 1p1 tree is routed but
+not finished or signed off. Its strip runs came out at default width and slow, and
+`u_warp6`'s pin, 712 um from `clk`, cannot reach 230 ps on such wires; the top mean,
+the top's clock power and the release (`make release` of 1.1, the DRC seeds, the
+integration notes) are open. The review of this plan is in `doc/design_review.rst`
+(C1 to C8); the trials are in `runs/clock_trees.rst`.
 
 ## Status
 
