@@ -77,3 +77,106 @@ proc balance_hub {stage_delay short_stages} {
   puts [format "clock tree: hub registers at %.1f ps mean, partition registers at %.1f + %.1f ps, %d delay stages" \
     $hub_mean $latest $inside $stages]
 }
+
+# The hub quarter that clocks a register's clock pin: walk up the drivers of
+# its clock nets to the first cell named clock_quarter, or give "" for a pin
+# that no quarter drives. Nets already walked are remembered.
+proc hub_quarter_of {iterm cache_name} {
+  upvar $cache_name cache
+  set seen {}
+  set quarter ""
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set name [$net getName]
+    if {[dict exists $cache $name]} {
+      set quarter [dict get $cache $name]
+      break
+    }
+    lappend seen $name
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_quarter[0-9]+$} [$inst getName]]} {
+      set quarter [$inst getName]
+      break
+    }
+    if {[regexp {^clock_(hub|junction|trunk)[0-9]+$} [$inst getName]]} {
+      break
+    }
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      if {[[$candidate getMTerm] getName] in {A CLK}} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq ""} {
+      break
+    }
+  }
+  foreach name $seen {
+    dict set cache $name $quarter
+  }
+  return $quarter
+}
+
+# Bring every hub quarter's registers to the latest quarter's mean at SS
+# The quarters stand at different distances from the hub's root along the
+# strip, through none, one or two repeaters: in top trial 6 their registers'
+# means on the extracted wires were 370, 420, 515 and 560 ps. A quarter that
+# leads gets as many delay buffers in front of it as its lead holds stage
+# delays, rounded to the nearest, less short_stages.
+proc balance_quarters {stage_delay short_stages} {
+  set block [ord::get_db_block]
+  set cache [dict create]
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock core_clk -edge_triggered] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set quarter [hub_quarter_of [$block findITerm [get_full_name $pin]] cache]
+    if {$quarter eq ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene slow -digits 1 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock tree: no arrival at [get_full_name $pin]"
+    }
+    dict incr counts $quarter
+    dict set sums $quarter [expr {[expr {[dict exists $sums $quarter] ? [dict get $sums $quarter] : 0.0}] + $late}]
+  }
+  if {[dict size $counts] == 0} {
+    error "clock tree: no register under a hub quarter"
+  }
+  set means [dict create]
+  dict for {quarter count} $counts {
+    dict set means $quarter [expr {[dict get $sums $quarter] / $count}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {quarter mean} $means {
+    set stages [expr {max(0, int(round(($latest - $mean) / $stage_delay)) - $short_stages)}]
+    set inst [$block findInst $quarter]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    unset_dont_touch [get_nets [string map {\[ \\[ \] \\]} [[$input getNet] getName]]]
+    unset_dont_touch [get_cells $quarter]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      tree_drive [list $input] $::tree_delay_master [tree_iterm_point $input] clock_quarter_delay
+    }
+    set_dont_touch [get_cells $quarter]
+    puts [format "clock tree: %s, %d registers at %.1f ps mean, %.1f ps before the latest, %d delay stages" \
+      $quarter [dict get $counts $quarter] $mean [expr {$latest - $mean}] $stages]
+  }
+  global_connect
+  legalize_in_hub
+  estimate_clock_wires
+}

@@ -151,6 +151,7 @@ proc estimate_clock_wires {} {
 # short: global route adds what its wires show to be missing, since stages
 # can be added there but not taken out.
 balance_partition_pins $tree_stage_delay 1
+balance_quarters $tree_stage_delay 1
 balance_hub $tree_stage_delay 1
 
 # Keep the tree from later repair

@@ -73,9 +73,16 @@ if {[llength $spare_buffers]} {
 # strip and the channels have rows. The chains go, and slew and setup repair
 # buffer those nets afresh: that took setup on the extracted wires from -126.5
 # to -57.2 ps.
+# In the 1p1 plan the paths that end at an output port keep their chains:
+# in top trial 6, feat6_ready's 650 um from u_warp6 through the hub strip to
+# the notch missed by 0.8 ps on the extracted wires, by 512 ps with its chain
+# taken out, and by 266 ps after it was buffered afresh.
 proc missed_chains {} {
   set names {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    if {$::env(CLOCK_PLAN) ne "1p0" && [string first / [get_full_name [get_property $path endpoint]]] < 0} {
+      continue
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]

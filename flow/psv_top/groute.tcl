@@ -77,6 +77,7 @@ if {$::env(CLOCK_PLAN) eq "1p0"} {
     global_route -start_incremental
   }
   balance_partition_pins 26.0 0
+  balance_quarters 26.0 0
   balance_hub 26.0 0
   tree_keep
 }
