@@ -69,9 +69,18 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     continue
   }
   lassign [[$block findInst [get_full_name $register]] getLocation] x y
+  # The 1p1 tree's nets are kept from repair: free the register's own for
+  # the buffers, and keep it again after.
+  set clock_net [get_nets -of_objects $clock_pin]
+  if {$::env(CLOCK_PLAN) ne "1p0"} {
+    unset_dont_touch $clock_net
+  }
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins $clock_pin \
       -location [list [um $x] [um $y]] -buffer_name clock_skew -net_name clock_skew
+  }
+  if {$::env(CLOCK_PLAN) ne "1p0"} {
+    set_dont_touch $clock_net
   }
   puts [format "repair: %s clocked %d stages later, setup %.1f ps" [get_full_name $register] $stages [get_property $path slack]]
 }

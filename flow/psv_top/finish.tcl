@@ -22,6 +22,28 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Balance the 1p1 tree again on the extracted wires
+# The strip's long runs came out up to 80 ps faster than their global routes
+# had them: in the first full 1p1 build one hub quarter then clocked its
+# registers 50 to 70 ps before the other three, and the total sums it holds
+# missed setup by up to 60 ps from the column sums of another quarter. Delay
+# stages go in front of whatever leads, as at global route; the new nets are
+# short and routed with the repairs' below.
+if {$::env(CLOCK_PLAN) ne "1p0"} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] common clock_tree.tcl]
+  source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+  set ::tree_cells {}
+  set ::tree_nets {}
+  set ::tree_delay_master BUFx4_ASAP7_75t_L
+  proc estimate_clock_wires {} {
+  }
+  report_clock_arrivals
+  balance_partition_pins 26.0 0
+  balance_quarters 26.0 0
+  balance_hub 26.0 0
+  tree_keep
+}
+
 # Take out the hold buffers that the extracted wires no longer need
 # Hold repair after the tree padded the result buses for clock arrivals that
 # global routing then moved by 70 to 110 ps. On the extracted wires up to ten

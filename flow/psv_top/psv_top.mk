@@ -130,7 +130,8 @@ $(PSV_TOP_BUILD)/6_route.odb: $(PSV_TOP_SCRIPTS)/route.tcl $(PSV_TOP_CORNERS) $(
 	$(call psv_top_late_stage,route,6_route)
 
 # Repair on the extracted wires
-$(PSV_TOP_BUILD)/7_repair.odb: $(PSV_TOP_SCRIPTS)/finish.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/6_route.odb
+$(PSV_TOP_BUILD)/7_repair.odb: $(PSV_TOP_SCRIPTS)/finish.tcl $(PSV_TOP_SCRIPTS)/clock_balance.tcl flow/common/clock_tree.tcl \
+  $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/6_route.odb
 	$(call psv_top_late_stage,finish,7_finish)
 
 # ECO on the repaired database, then the sign-off database, netlist and SPEF
