@@ -41,7 +41,16 @@ if {$::env(CLOCK_PLAN) eq "1p1"} {
   repair_design
 }
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
+# Under 1p1 the last hold repair adds to the 5 ps margin the 2.9 ps by which
+# the two-corner session's fast port reference read hold above the fast-only
+# session's (make hold-sessions, release 1.0's top). The first full 1p1 build
+# padded to 5 ps here and sign-off then read +3.6 ps at FF on the input port
+# iss_prep_index[2] into issue_index[2], where this timing read +5.1 ps.
+set hold_margin 5
+if {$::env(CLOCK_PLAN) eq "1p1"} {
+  set hold_margin 7.9
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$::hold_repair_options
 unset_clock_uncertainty -hold $ram_clocks
 global_connect
 detailed_placement
