@@ -108,6 +108,29 @@ hold-buffers:
 	  || { tail -n 20 $(HOLD_BUFFERS_DB).hold.log; exit 1; }
 	@grep "^hold buffer" $(HOLD_BUFFERS_DB).hold.log
 
+# Hold at the partition's input-port registers at FF, with and without the delay
+# of the hold buffers on each path, on sign-off's FF wires
+INPUT_HOLD_DB ?= build/psv_warp/final.odb
+INPUT_HOLD_SPEF ?= build/signoff/psv_warp/parasitics/FF.spef
+INPUT_HOLD_SDC ?= constraints/psv_warp_func.sdc
+INPUT_HOLD_MARGIN ?= 5.0
+INPUT_HOLD_LOG ?= build/checks/input_hold_miss.log
+.PHONY: input-hold-miss test-input-hold-miss
+input-hold-miss:
+	@mkdir -p $(dir $(INPUT_HOLD_LOG))
+	@INPUT_HOLD_DB=$(INPUT_HOLD_DB) INPUT_HOLD_LIBS="$(strip $(LIB_FILES_FF))" INPUT_HOLD_SPEF=$(INPUT_HOLD_SPEF) \
+	  INPUT_HOLD_SDC=$(INPUT_HOLD_SDC) INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) \
+	  $(LAYOUT_RUN) scripts/input_hold_miss.tcl > $(INPUT_HOLD_LOG) 2>&1; status=$$?; \
+	  grep "^input_hold_miss" $(INPUT_HOLD_LOG); \
+	  if [ $$status -ne 0 ]; then grep -q "^input_hold_miss: FAIL" $(INPUT_HOLD_LOG) || tail -n 20 $(INPUT_HOLD_LOG); exit 1; fi
+
+# A missing SPEF must stop the measurement
+test-input-hold-miss:
+	@if $(MAKE) --no-print-directory input-hold-miss INPUT_HOLD_SPEF=build/checks/no_such.spef \
+	  INPUT_HOLD_LOG=build/checks/input_hold_miss_bad.log; then \
+	  echo "FAIL test-input-hold-miss: a missing SPEF passed"; exit 1; fi; \
+	  echo "PASS test-input-hold-miss: a missing SPEF stops the measurement"
+
 # Fast-corner hold of a routed level read with the fast corner alone (as sign-off
 # reads it) and with both corners loaded (as the flow reads it), against sign-off's
 # own reading. A level fails where the fast-only session reads an endpoint more than
