@@ -20,6 +20,7 @@ endif
 
 # The open timer, which stands in for the layout tool's slew reading (scripts/slew_drivers.tcl)
 OPEN_STA ?= sta
+OPEN_ROAD ?= openroad
 
 # Synthesis settings
 # Gate only words of 32 bits and more: on psv_warp that gave 185 gates and
@@ -71,7 +72,7 @@ ci:
 
 # Stop early when a design tool or an open tool is missing
 check-tools:
-	@for command in $(TOOL_COMMANDS) $(OPEN_STA) signoff openroad yosys verilator klayout python3 taskset; do \
+	@for command in $(TOOL_COMMANDS) $(OPEN_STA) $(OPEN_ROAD) signoff yosys verilator klayout python3 taskset; do \
 	  command -v $$command > /dev/null || { echo "check-tools: $$command is not installed"; exit 1; }; \
 	done
 	@test -d "$(PLATFORM_DIR)" || { echo "check-tools: no kit platform folder at '$(PLATFORM_DIR)' (set FLOW_HOME or PLATFORM_DIR)"; exit 1; }

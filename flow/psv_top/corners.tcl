@@ -2,6 +2,7 @@
 
 set build $::env(PSV_TOP_BUILD)
 set platform_dir $::env(PLATFORM_DIR)
+set ::project_dir [file normalize [file join [file dirname [info script]] .. ..]]
 file mkdir $build/reports
 set_thread_count $::env(PSV_TOP_THREADS)
 
@@ -72,9 +73,25 @@ proc read_constraints {} {
 # timed wrongly until they are read anew. The extraction gives one model of
 # the rules, so the fast file is a copy of the slow one, kept under its own
 # name for flat timing.
+# Under 1p1 the open layout tool extracts the written DEF, as sign-off
+# does: on the first full 1p1 top the flow's own extraction read the strip's
+# long clock wires up to 16 ps faster at FF than sign-off's, and sign-off
+# then found hold 14 ps short between two hub quarters where the flow read
+# +2 ps (scripts/extract_open.tcl).
 proc annotate_extracted {name} {
-  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-  write_spef $::build/${name}_slow.spef
+  if {$::env(CLOCK_PLAN) ne "1p0"} {
+    set def $::build/${name}_extract.def
+    write_def $def
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(PSV_WARP_LEF)]
+    exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def \
+      EXTRACT_RULES=[file join $::platform_dir rcx_patterns.rules] EXTRACT_SETRC=[file join $::platform_dir setRC.tcl] \
+      EXTRACT_SPEF=$::build/${name}_slow.spef \
+      $::env(OPEN_ROAD) -no_init -threads 1 -exit [file join $::project_dir scripts extract_open.tcl] >@ stdout
+    file delete $def
+  } else {
+    extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    write_spef $::build/${name}_slow.spef
+  }
   file copy -force $::build/${name}_slow.spef $::build/${name}_fast.spef
   foreach pass {1 2} {
     foreach corner {slow fast} {

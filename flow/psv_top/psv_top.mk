@@ -18,7 +18,7 @@ PSV_TOP_SDC ?= constraints/psv_top_func.sdc
 psv_top_env = PSV_TOP_BUILD=$(PSV_TOP_BUILD) PSV_TOP_THREADS=$(THREADS) CLOCK_PLAN=$(CLOCK_PLAN) \
   PSV_TOP_NETLIST=$(PSV_TOP_NETLIST) PSV_WARP_LEF=$(PSV_WARP_LEF) PSV_WARP_LIBS="$(PSV_WARP_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
-  LIB_FILES="$(LIB_FILES_SS)" TAP_CELL="$(TAP_CELL)" PSV_TOP_SDC=$(PSV_TOP_SDC) DONT_USE="$(DONT_USE)"
+  LIB_FILES="$(LIB_FILES_SS)" TAP_CELL="$(TAP_CELL)" PSV_TOP_SDC=$(PSV_TOP_SDC) DONT_USE="$(DONT_USE)" OPEN_ROAD=$(OPEN_ROAD)
 
 # Run one stage script with its log
 define psv_top_stage
@@ -90,7 +90,7 @@ PSV_WARP_FAST_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_FF.lib)
 PSV_WARP_GDS ?= $(PSV_WARP_READY)/psv_warp.gds
 psv_top_corner_env = $(psv_top_env) FAST_LIB_FILES="$(LIB_FILES_FF)" PSV_WARP_FAST_LIBS="$(PSV_WARP_FAST_LIBS)" \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)"
-PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
+PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl scripts/extract_open.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
 
 # Run one later stage script with its log, and show its timing lines
 define psv_top_late_stage
