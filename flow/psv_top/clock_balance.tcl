@@ -129,13 +129,39 @@ proc hub_quarter_of {iterm cache_name} {
   return $quarter
 }
 
-# Bring every hub quarter's registers to the latest quarter's mean at SS
+# The delay stages standing in front of a cell's input, nearest first
+proc quarter_delay_chain {input} {
+  set chain {}
+  set iterm $input
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![regexp {^clock_quarter_delay[0-9]+$} [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain [$inst getName]
+    set iterm [lindex [lmap candidate [$inst getITerms] {expr {[$candidate isInputSignal] ? $candidate : [continue]}}] 0]
+  }
+  return $chain
+}
+
+# Bring every hub quarter's registers to one mean at SS
 # The quarters stand at different distances from the hub's root along the
 # strip, through none, one or two repeaters: in top trial 6 their registers'
 # means on the extracted wires were 370, 420, 515 and 560 ps. A quarter that
 # leads gets as many delay buffers in front of it as its lead holds stage
-# delays, rounded to the nearest, less short_stages.
-proc balance_quarters {stage_delay short_stages} {
+# delays, rounded to the nearest, less short_stages. The mean aimed at is the
+# latest quarter's. Where removal is allowed, a quarter may also lose delay
+# stages that an earlier balance put in front of it, and the mean aimed at is
+# the latest that every quarter can reach: global routes had the strip's west
+# run 155 ps slower than its extracted wires, and the stages added for that
+# made the other three quarters 150 ps late.
+proc balance_quarters {stage_delay short_stages {allow_removal 0}} {
   set block [ord::get_db_block]
   set cache [dict create]
   set sums [dict create]
@@ -163,8 +189,24 @@ proc balance_quarters {stage_delay short_stages} {
     dict set means $quarter [expr {[dict get $sums $quarter] / $count}]
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set chains [dict create]
   dict for {quarter mean} $means {
-    set stages [expr {max(0, int(round(($latest - $mean) / $stage_delay)) - $short_stages)}]
+    set inst [$block findInst $quarter]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    dict set chains $quarter [expr {$allow_removal ? [quarter_delay_chain $input] : {}}]
+  }
+  if {$allow_removal} {
+    set latest [tcl::mathfunc::max {*}[lmap {quarter mean} $means {
+      expr {$mean - [llength [dict get $chains $quarter]] * $stage_delay}}]]
+  }
+  set removed {}
+  dict for {quarter mean} $means {
+    set stages [expr {int(round(($latest - $mean) / $stage_delay))}]
+    if {$stages > 0} {
+      set stages [expr {max(0, $stages - $short_stages)}]
+    } else {
+      lappend removed {*}[lrange [dict get $chains $quarter] 0 [expr {-$stages - 1}]]
+    }
     set inst [$block findInst $quarter]
     set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     unset_dont_touch [get_nets [string map {\[ \\[ \] \\]} [[$input getNet] getName]]]
@@ -173,8 +215,26 @@ proc balance_quarters {stage_delay short_stages} {
       tree_drive [list $input] $::tree_delay_master [tree_iterm_point $input] clock_quarter_delay
     }
     set_dont_touch [get_cells $quarter]
-    puts [format "clock tree: %s, %d registers at %.1f ps mean, %.1f ps before the latest, %d delay stages" \
+    puts [format "clock tree: %s, %d registers at %.1f ps mean, %.1f ps before the aim, %d delay stages" \
       $quarter [dict get $counts $quarter] $mean [expr {$latest - $mean}] $stages]
+  }
+  if {[llength $removed]} {
+    foreach name $removed {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+          unset_dont_touch [get_nets [string map {\[ \\[ \] \\]} [[$iterm getNet] getName]]]
+        }
+      }
+      unset_dont_touch [get_cells $name]
+    }
+    remove_buffers [get_cells $removed]
+    puts "clock tree: [llength $removed] quarter delay stages taken out"
+    foreach quarter [dict keys $means] {
+      set inst [$block findInst $quarter]
+      set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set_dont_touch [get_nets [string map {\[ \\[ \] \\]} [[$input getNet] getName]]]
+    }
   }
   global_connect
   legalize_in_hub

@@ -87,15 +87,38 @@ foreach column {0 1 2} {
 
 # Build the hub registers' gates, leaves and branches, and join the branches
 # in quarters along the strip
+# The quarters hang on an H along the strip: each pair of quarters on a half
+# buffer midway between them, the two halves on the hub's root midway between
+# them, so that every quarter is reached through the same cells and about the
+# same wire. Hung on a root at the trunk's end through none, one or two
+# repeaters, the quarters were balanced with chains of up to 13 delay
+# buffers, whose delay falls faster towards FF than the wire's: in the first
+# full 1p1 build two quarters balanced at SS stood 100 ps apart at FF, and
+# sign-off read hold 9.9 ps short between them.
 set branches [tree_build_registers $clock_net ICG* [concat $west $east] $tree_settings]
-# Each quarter is reached from the hub's root through repeaters of its own.
-set quarters {}
+set quarter_inputs {}
+set quarter_points {}
 foreach group [tree_bisect [tree_points $branches] 2] {
-  set quarter [tree_drive [lmap point $group {lindex $point 0}] $tree_master [tree_centre $group] clock_quarter]
-  lappend quarters {*}[tree_run [list $quarter] $spine_start clock_hub_run]
+  lappend quarter_points [tree_centre $group]
+  lappend quarter_inputs [tree_drive [lmap point $group {lindex $point 0}] $tree_master [tree_centre $group] clock_quarter]
 }
-set hub_root [tree_drive $quarters $tree_master $spine_start clock_hub]
-lappend east $hub_root
+proc tree_midpoint {a b y} {
+  return [list [expr {([lindex $a 0] + [lindex $b 0]) / 2.0}] $y]
+}
+set half_inputs {}
+set half_points {}
+foreach {first second} {0 1 2 3} {
+  set point [tree_midpoint [lindex $quarter_points $first] [lindex $quarter_points $second] $hub_y]
+  set loads [concat [tree_run [list [lindex $quarter_inputs $first]] $point clock_hub_run] \
+    [tree_run [list [lindex $quarter_inputs $second]] $point clock_hub_run]]
+  lappend half_points $point
+  lappend half_inputs [tree_drive $loads $tree_master $point clock_half]
+}
+set root_point [tree_midpoint [lindex $half_points 0] [lindex $half_points 1] $hub_y]
+set loads [concat [tree_run [list [lindex $half_inputs 0]] $root_point clock_hub_run] \
+  [tree_run [list [lindex $half_inputs 1]] $root_point clock_hub_run]]
+set hub_root [tree_drive $loads $tree_master $root_point clock_hub]
+lappend east {*}[tree_run [list $hub_root] $spine_start clock_hub_run]
 
 # Join the spine's two halves at the trunk's end, and bring the trunk up the
 # channel from a buffer at the port
@@ -125,7 +148,7 @@ set long_nets {}
 set strip_nets {}
 foreach name $::tree_nets {
   set net [get_nets [string map {\[ \\[ \] \\]} $name]]
-  if {[regexp {^clock_(spine|junction|hub_run)_net} $name]} {
+  if {[regexp {^clock_(spine|junction|hub_run|half)_net} $name]} {
     lappend strip_nets $net
   } elseif {[regexp {^clock_(trunk|tap|fabric_trunk)_net} $name]} {
     lappend long_nets $net
@@ -133,7 +156,7 @@ foreach name $::tree_nets {
 }
 set_net_routing -layers $tree_long_layers $long_nets
 set_net_routing -layers $tree_strip_layers $strip_nets
-tree_wide_nets {clock_trunk_net* clock_spine_net* clock_junction_net* clock_tap_net* clock_hub_run_net*}
+tree_wide_nets {clock_trunk_net* clock_spine_net* clock_junction_net* clock_tap_net* clock_hub_run_net* clock_half_net*}
 
 # Legalize, then time the trees
 global_connect

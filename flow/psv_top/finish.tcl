@@ -23,12 +23,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Balance the 1p1 tree again on the extracted wires
-# The strip's long runs came out up to 80 ps faster than their global routes
+# The strip's long runs came out up to 155 ps faster than their global routes
 # had them: in the first full 1p1 build one hub quarter then clocked its
 # registers 50 to 70 ps before the other three, and the total sums it holds
 # missed setup by up to 60 ps from the column sums of another quarter. Delay
-# stages go in front of whatever leads, as at global route; the new nets are
-# short and routed with the repairs' below.
+# stages go in front of whatever leads; the quarters may also lose stages
+# that the tree's stage gave them. The new nets are short and routed with the
+# repairs' below.
 if {$::env(CLOCK_PLAN) ne "1p0"} {
   source [file join [file dirname [file dirname [file normalize [info script]]]] common clock_tree.tcl]
   source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
@@ -39,7 +40,7 @@ if {$::env(CLOCK_PLAN) ne "1p0"} {
   }
   report_clock_arrivals
   balance_partition_pins 26.0 0
-  balance_quarters 26.0 0
+  balance_quarters 26.0 0 1
   balance_hub 26.0 0
   tree_keep
 }
@@ -119,7 +120,10 @@ proc missed_chains {} {
   }
   return [dict keys $names]
 }
-set chain_buffers [missed_chains]
+# Under 1p1 no chain is taken out: on the extracted wires of a full 1p1 build
+# the 36 chains taken out and buffered afresh took setup from -34.6 to
+# -55.9 ps, where sizing in place kept the chains' gain.
+set chain_buffers [expr {$::env(CLOCK_PLAN) eq "1p0" ? [missed_chains] : {}}]
 puts "repair: [llength $chain_buffers] repeaters taken out of paths that miss setup"
 if {[llength $chain_buffers]} {
   remove_buffers [get_cells $chain_buffers]

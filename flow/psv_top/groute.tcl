@@ -76,8 +76,10 @@ if {$::env(CLOCK_PLAN) eq "1p0"} {
     read_constraints
     global_route -start_incremental
   }
+  # The hub quarters wait for the extracted wires (finishing repair): on the
+  # global routes the strip's west run read 155 ps slower than routed, and
+  # the stages added here for it left the other quarters 150 ps late.
   balance_partition_pins 26.0 0
-  balance_quarters 26.0 0
   balance_hub 26.0 0
   tree_keep
 }
