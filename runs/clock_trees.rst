@@ -365,7 +365,11 @@ Partition, trial 5
      SIGNOFF FAIL psv_warp (not signed off): 28 passed; failed: record
 
   Its mean arrival was 178.8 ps at SS, 137.8 at TT and 115.4 at FF, cell area
-  4,877.2 um2 and static IR drop 0.27%.
+  4,877.2 um2 and static IR drop 0.27%. Trial 6's ECO stage was run by hand without
+  the layout hook that limits hold repair to the ends that miss (``tools/``), so it
+  padded every end to the margin: 1,018 hold buffers where the flow's own ECO inserts
+  71 on the same routed database. Its hold figure (+10.0 ps) is therefore not the
+  flow's; the first full ``1p1`` build below read +3.6 ps.
 
 Top, trials 4 and 5
   The top's tree was rebuilt on trial 4's partition view: one buffer at the port, two
