@@ -137,8 +137,10 @@ against the run records. The runs named here are recorded in *Clock trees*
      - The input-port class is reported, not bounded: its count, its total delay and
        its miss before repair. The 5 ps margin, the hold cells and the minimum input
        delay of 0 stay.
-     - hold buffers by class with their delay at FF: release 1.0 and the partition's
-       1p1 trials in the run record; the miss before repair is not yet reported
+     - ``make input-hold-miss`` and hold buffers by class (run record): release
+       1.0 206 ends, 823 buffers, 10,334.6 ps, worst -39.1 ps before the buffers; the
+       1p1 partition of the release attempt of ``8c585b1`` 449 buffers, 6,362.9 ps,
+       worst -28.6 ps before them
    * - C2
      - Hold repair in a fast-only session cannot see setup at SS, and would pad the
        input-port ends whose setup at SS (+9.6 ps, five hold buffers deep) is already
@@ -151,7 +153,9 @@ against the run records. The runs named here are recorded in *Clock trees*
        covers the 2.9 ps.
      - ``make hold-sessions`` on release 1.0 at both levels: the partition passes,
        and the top reads 33 ends 0.30 to 0.44 ps above sign-off, each with at least
-       78 ps of hold slack; not yet run on a 1p1 layout
+       78 ps of hold slack; not run on a 1p1 layout. The 1p1 partition's ECO pads to
+       the 5 ps margin plus 2.9 ps (sign-off +6.9 ps at FF in the release attempt of
+       ``8c585b1``)
    * - C3
      - The top's 200 ps synthesis margin covers 150 to 300 um of wire and repeaters
        from the partitions, not the tree, and a netlist built with it always shows
@@ -159,14 +163,15 @@ against the run records. The runs named here are recorded in *Clock trees*
      - minor
      - The margin stays unless a trial synthesis without it, taken to routed timing on
        the new tree, closes.
-     - not run: the top's new tree has not reached routed timing
+     - not run: the top's new tree has not closed routed timing
    * - C4
      - Rows 1 and 2 are placed R180, so row 2's clock pins face row 1's back edge about
        155 um from the hub strip, and a spine along the strip cannot tap them.
      - minor
      - The column tap in the strip drives row 2's pin across row 1 on M5 to M7, and
        the pins are then brought to one arrival by delay buffers.
-     - pin arrivals of all eight partitions in the top's 1p1 trial (global route)
+     - pin arrivals of all eight partitions on extracted wires, top trials 5 and 9
+       (321.4 to 359.8 ps and 359 to 407 ps at SS)
    * - C5
      - The hub's registers cannot be clocked before the partitions' registers, since
        the partition's minimum input delay of 0 rests on that, so the top's mean falls
@@ -175,27 +180,30 @@ against the run records. The runs named here are recorded in *Clock trees*
      - A delay chain at the root of the hub's tree holds the hub's mean arrival at or
        after the latest pin's arrival plus the partition's own clock delay from its
        view.
-     - pin and register arrivals in the top's 1p1 trial; sign-off hold at the
-       partition pins not yet run
+     - pin and register arrivals in top trials 6 to 9; sign-off of the release
+       attempt of ``8c585b1`` read hold -1.8 ps at SS at a partition-to-column end,
+       so the top is not closed
    * - C6
      - Hold repair and synthesis-margin changes outside the flow setting would change
        the default release 1.0 build before the new trees sign off.
      - minor
      - Every change of the job sits behind ``CLOCK_PLAN``, whose default stays
-       ``1p0``: the partition's pin plan, both trees, the slew repair on extracted
+       ``1p0`` (made ``1p1`` for one release attempt, then ``1p0`` again): the
+       partition's pin plan, both trees, the slew repair on extracted
        wires (with the open timer's driver list) and the top's pin balancing.
      - the partition's clock stage under the default setting gave a DEF byte-equal to
        release 1.0's, checked on the first and on the second tree design; ``make
-       signoff`` with the default setting was not rerun
+       signoff`` with the default setting on a clean clone of ``42ad794``: see the
+       README
    * - C7
      - A baseline of two buffer sizes lets the power target be met by moving drive into
        other cells, and the top had none.
      - minor
      - Clock power is every cell that the clock ports reach through buffers, inverters
        and clock gates, plus the clock nets, at both levels.
-     - clock power rows of the run record: partition 4.306 mW in release 1.0, 3.705 mW
-       in trial 2 and 2.793 mW in trial 4 (sign-off's figure); the top's 1p1 clock
-       power not yet measured
+     - clock power rows of the run record: partition 4.306 mW in release 1.0, 2.793 mW
+       in the release attempt of ``8c585b1`` (sign-off's figure); the top's 1p1 clock
+       power not measured
    * - C8
      - The partition's height may change with its routed area, which moves the top's
        outline and the feed points of its sign-off configuration, with 0.17 points of
@@ -203,4 +211,6 @@ against the run records. The runs named here are recorded in *Clock trees*
      - minor
      - The top's outline, bump plan and feed points follow, and its IR drop is judged
        again.
-     - not run: the top has not been signed off on a 1p1 partition
+     - the 1p1 partition keeps release 1.0's outline (32,270 um2, 51.85% routed), so
+       the top's outline, bumps and feed points stand; the top's IR drop was not judged
+       on a 1p1 partition

@@ -347,11 +347,11 @@ Clock trees
 -----------
 
 The flow setting ``CLOCK_PLAN`` chooses how both levels' trees are built. Release 1.0
-(``1p0``) uses the tree builder's stock settings. Its trees are deep: about twelve
+(``1p0``, the default) uses the tree builder's stock settings. Its trees are deep: about twelve
 cells from the partition's clock pin to a register (mean 313.0 ps at SS) and about
 twenty from the top's ``clk`` port (mean 613.2 ps), since the hub's registers are
-padded to the partitions' depth. Release 1.1 (``1p1``, the default since the release
-commit) builds both trees level by level from the floorplan, with every cell placed by
+padded to the partitions' depth. Release 1.1 (``1p1``, not yet signed off at the
+top) builds both trees level by level from the floorplan, with every cell placed by
 the flow's own scripts (``flow/common/clock_tree.tcl``). Its targets at SS are a
 partition mean of at most 220 ps from its pin, every partition pin clocked within
 230 ps of ``clk``, a top mean of at most 450 ps, clock power at least 20% lower at both
@@ -403,45 +403,50 @@ Partition (``1p1``)
   the flow and +3.6 ps at sign-off at FF, on the input port ``iss_prep_index[2]``
   (release 1.0: +3.9 ps); padded to 7.9 ps, sign-off read +6.9 ps.
 
-Top (``1p1``)
+Top (``1p1``, not signed off)
   The trunk runs from a buffer at the south-edge ``clk`` port up the channel between
   columns 1 and 2 to two buffers in the hub strip. The west one drives one wire past
   column 1's tap to a repeater that reaches column 0's tap, and the east one drives
-  column 2's tap and the hub's root. Repeaters stand at most 200 um apart. Each tap
+  column 2's tap and the hub's tree. Repeaters stand at most 200 um apart. Each tap
   drives the clock pins of rows 0 and 1 and, across row 1, the pin of row 2. The
   trunk and taps are held to M5 to M7 and the runs along the strip to M6 and M7, at
   double width where the router can. The hub's registers have the partition's gate
-  and branch levels and four quarters along the strip, each reached from the hub's
-  root through repeaters of its own.
+  and branch levels and four quarters along the strip, which hang on an H: each pair
+  of quarters on a half buffer midway between them, the two halves on the hub's root
+  midway between those, so that every quarter is reached through the same cells and
+  about the same wire. Hung instead on a root at the trunk's end through none, one or
+  two repeaters, the quarters needed chains of up to 13 delay buffers, whose delay
+  falls faster towards FF than a wire's, and two quarters balanced at SS stood 100 ps
+  apart at FF.
 
   Three balances follow, each with BUFx4 delay stages of about 26 ps at SS
   (``flow/psv_top/clock_balance.tcl``): every partition pin is brought to the latest
-  pin's arrival; every hub quarter's registers to the latest quarter's mean, since
-  the quarters stand at different distances from the root (their means spread from
-  370 to 560 ps at SS in top trial 6 without this); and the hub's mean is held at or
-  after the latest pin's arrival plus the partition's own clock delay from its timing
-  view, since the partition's minimum input delay of 0 rests on the hub's registers
-  being no earlier than its own. The tree's stage stops one stage short of each.
-  Global routing adds the stages that its wires show to be missing, and the
-  finishing repair adds them again on the extracted wires: there the strip's long
-  runs came out up to 80 ps faster than on the global routes, and one quarter led the
-  others by 72 ps. The fabric clock gets gates and branches in the same way, from its
-  own port.
+  pin's arrival; every hub quarter's registers to one mean; and the hub's mean is held
+  at or after the latest pin's arrival plus the partition's own clock delay from its
+  timing view, since the partition's minimum input delay of 0 rests on the hub's
+  registers being no earlier than its own. The tree's stage stops one stage short of
+  each. Global routing adds the pins' and the root's missing stages, but not the
+  quarters': its estimates read the strip's west run 155 ps slower than it routed.
+  The finishing repair balances all three again on the extracted wires, and may take
+  quarter stages out as well as add them.
 
-  The finishing repair, which takes the repeater chains out of paths that miss setup
-  and buffers them afresh, keeps the chains of paths that end at an output port under
-  ``1p1``: ``feat6_ready``, 650 um from ``u_warp6`` through the hub strip to the notch,
-  went from 0.8 ps short to 266 ps short that way. The ECO that clocks a few hub
-  registers later frees each such register's own clock net from the tree's keep for
-  its buffers.
+  The routed stages time on an extraction that the open layout tool makes from the
+  written DEF, as sign-off makes it (``scripts/extract_open.tcl``): the flow's own
+  extraction gave the same total resistance and capacitance on the long clock wires
+  but lumped them differently, and read one hub run with the wire behind it 21.5 ps
+  faster at FF than sign-off did. The finishing repair takes no repeater chain out
+  under ``1p1``, and the ECO that clocks a few hub registers later frees each such
+  register's own clock net from the tree's keep for its buffers.
 
-  The routed wires of the tree came out at default width (the router tapered every
-  segment of the double-width nets), so the strip's horizontal runs take about
-  0.25 ps/um on M6, and ``u_warp6``'s pin is 712 um of Manhattan distance from
-  ``clk``. With buffers every 150 to 200 um that alone is about 250 ps at SS, over the
-  230 ps target, and the pins are balanced to the latest one. The hub's registers
-  follow at the latest pin plus the partition's own delay, so the top's mean cannot
-  reach 450 ps either while the pins stand above 270 ps.
+  On sign-off's extraction the pins come out at 359 to 407 ps and the hub's mean at
+  598 ps at SS (top trial 9), and setup misses by 44 ps on column sums behind
+  ``u_warp7``, whose pin carries six balance stages outside the common clock path.
+  ``u_warp6``'s pin is 712 um of Manhattan distance from ``clk``; the tree's wires came
+  out at default width (the router tapered every segment of the double-width nets),
+  and with buffers every 150 to 200 um on M6 and M7 that alone is about 250 ps at SS,
+  over the 230 ps target. The hub's registers follow at the latest pin plus the
+  partition's own delay, so the top's mean cannot reach 450 ps while the pins stand
+  above 270 ps.
 
 Port budgets
 ------------

@@ -82,6 +82,11 @@ Column                   Run
 ======================== ==================================================================
 Release 1.0              release run of commit ``3a62f4f``, repeated on a clean clone of
                          ``bee3e9a``
+1p1, 8c585b1             the partition of the release attempt of commit ``8c585b1`` (``1p1``
+                         the default), measured by ``make clock-trees`` and ``make
+                         input-hold-miss`` on its final layout and sign-off results, given
+                         in the partition table at the end of the trials (the full tables
+                         above keep release 1.0 only); the top of that run failed sign-off
 ======================== ==================================================================
 
 Clock arrival
@@ -387,18 +392,90 @@ Top, trials 4 and 5
   routes brought the eight pins to 387 to 405 ps at SS. That top was not routed
   further nor signed off.
 
-=============================================================== ============= ============= =============
-Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4
-=============================================================== ============= ============= =============
-Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0 179.2 / 138.1
-                                                                / 194.6       / 133.4       / 115.7
-Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1 not measured
-Tree cells / area                                               676 / 172.2   850 / 182.0   not measured
-Clock power at TT, mW                                           4.306         3.705         2.793
-Level power at TT, mW                                           39.832        39.329        38.336
-Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6  +34.9 / +4.2
-Port skew at SS, ps (limit 55.6)                                14.0          161.7         40.8
-Clock slew at TT, ps (limit 60)                                 not listed    not listed    53.0
-Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359   not measured
-Hold buffers on SRAM pins                                       409           1,050         not measured
-=============================================================== ============= ============= =============
+Top, trial 6
+  Top trial 5's tree on partition trial 6's views (build ``psv_top_t6``, release 1.0's
+  top netlist). On the extracted wires the hub's four quarters, hung on a root at the
+  trunk's end through none, one or two repeaters, clocked their registers at means of
+  370, 420, 515 and 560 ps at SS. The finishing repair took the repeater chain off
+  ``feat6_ready`` (0.8 ps short at route) and buffered it afresh, 225 ps short. The
+  flow then balanced the quarters with delay stages at the tree's stage and at global
+  route, and kept the chains of output-port paths; the flow read setup +8.6 ps at SS
+  and hold +8.6 ps at FF. Not signed off: the top netlist was not synthesized against
+  the ``1p1`` partition's views.
+
+First full ``1p1`` build
+  Both levels from synthesis under ``1p1`` (the top synthesized against the ``1p1``
+  partition views). The partition signed off (``SIGNOFF PASS``) with setup +56.0 ps at
+  SS and hold +3.6 ps at FF, on the input port ``iss_prep_index[2]``, below release
+  1.0's +3.9 ps. Partition trial 6's ECO had been run by hand without the layout hook
+  that limits hold repair to missing ends, and padded every end (1,018 buffers where
+  the flow's ECO inserts 71 on the same routed database), so its +10.0 ps was not the
+  flow's. The ECO's last hold repair now pads to 7.9 ps (plan, section Clock trees).
+  At the top one quarter led the others by 72 ps on the extracted wires, since global
+  routes had read the strip's runs slower than they routed; the finishing repair now
+  balances again on the extracted wires. The ECO that clocks a few hub registers later
+  stopped on the tree's kept nets (RSZ-3017) and now frees each register's own net.
+
+Release attempt of ``8c585b1``
+  ``make release`` with ``1p1`` as the default, on a clean clone that stood outside the
+  project's folder, so sign-off's lock check was not applicable. The partition passed
+  sign-off with ``--record`` (27 checks; setup +56.0 ps at SS, hold +6.9 ps at FF; the
+  release 1.1 column below). The top's flow read setup +5.2 ps and hold +8.3 ps, but
+  global routes had read the strip's west run 155 ps slower than it routed, the stages
+  added to the other quarters for it stayed, and the hub's mean came out at 689 ps.
+  Sign-off failed two checks, and the run was stopped:
+
+  ::
+
+     FAIL  electrical  slew/func/SS: 2 pins over; worst hold20329/Y 0.3341 ns (at most 0.32)
+     FAIL  slack  setup/func/SS: -0.003492 ns, u_warp7/res_data[126] to u_reduce.u_column1.column_square[103]
+                  hold/func/SS: -0.001809 ns, u_warp3/res_data[174] to u_reduce.u_column0.column_value[73]
+                  hold/func/FF: -0.009891 ns, u_reduce.value_squared[162] to u_reduce.numerator[162];
+                  69 of 15060 endpoints miss
+
+  The FF hold miss is between two quarters balanced at SS, one through eleven BUFx4
+  delay stages and the other through a repeater's long wire: cell delay falls faster
+  towards FF than wire delay, and the two stood 100 ps apart at FF.
+
+Top, trial 8
+  No quarter balancing at global route; the finishing repair balances the quarters on
+  the extracted wires and may take stages out. The flow read setup +2.3 ps and hold
+  +2.1 ps; sign-off (slack and electrical only) read hold 14.4 ps short at FF on 76 hub
+  ends, column sums into total sums across quarters. The open timer (OpenSTA 3.1.0) on
+  the same netlist read that end at +2.10 ps with the flow's SPEF and at -14.37 ps
+  with sign-off's: the long clock wires' total resistance and capacitance agree, but
+  the flow's extraction lumps them differently, and ``clock_hub_run14148`` with the
+  wire behind it took 113.5 ps at FF against 135.0 ps. An extraction by the open
+  layout tool from the written DEF, made as sign-off makes it, reads -14.37 ps too; the
+  ``1p1`` top's routed stages now time on it (``scripts/extract_open.tcl``).
+
+Top, trial 9
+  The hub's quarters hang on an H along the strip, each pair on a half buffer midway
+  between them and the halves on a root midway between those: on the placed wires the
+  quarter means were 411 to 448 ps with no delay stage (165 ps apart with the root at
+  the trunk's end). With the open extraction, the routed pins read 359 to 407 ps and
+  the quarters 535 to 593 ps at SS; balanced, the hub's mean was 598 ps. Setup missed
+  by 55.9 ps after the finishing repair with its repeater chains taken out and by
+  43.8 ps with the chains kept, and by 44.0 ps after the ECO, on 24 column sums of
+  column 1 behind ``u_warp7``, whose pin carries six BUFx4 balance stages outside the
+  common clock path. The top was not signed off, and the default clock plan went back
+  to ``1p0``.
+
+=============================================================== ============= ============= ============= =============
+Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4   1p1, 8c585b1
+=============================================================== ============= ============= ============= =============
+Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0 179.2 / 138.1 178.6 / 137.6
+                                                                / 194.6       / 133.4       / 115.7       / 115.2
+Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1 not measured  138.7 / 220.7
+Tree cells / area                                               676 / 172.2   850 / 182.0   not measured  446 / 129.7
+Clock power at TT, mW                                           4.306         3.705         2.793         2.793
+Level power at TT, mW                                           39.832        39.329        38.336        38.374
+Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6  +34.9 / +4.2  +56.0 / +6.9
+Port skew at SS, ps (limit 55.6)                                14.0          161.7         40.8          42.1
+Clock slew at TT, ps (limit 60)                                 not listed    not listed    53.0          51.8
+Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359   not measured  1,539 / 449
+Hold buffers on SRAM pins                                       409           1,050         not measured  722
+Input-port ends: hold buffer delay, ps                          10,334.6      not measured  not measured  6,362.9
+Input-port ends: worst hold before the buffers, ps              -39.1         not measured  not measured  -28.6
+Routed utilization                                              51.98%        not listed    not listed    51.85%
+=============================================================== ============= ============= ============= =============

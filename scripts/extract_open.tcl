@@ -3,8 +3,9 @@
 # Reads the LEFs and a DEF, gives the cut layers the kit's via resistances
 # (the set_layer_rc -via lines of the platform's setRC.tcl, in ohms), extracts
 # with the kit's RC rules and writes one SPEF. Used by the top's 1p1 flow,
-# whose own extraction read the strip's long clock wires up to 16 ps faster
-# at FF than sign-off did. Stops with an error line on a missing file.
+# whose own extraction read one hub run and the wire behind it 21.5 ps faster
+# at FF than sign-off did (113.5 against 135.0 ps). Stops with an error line
+# on a missing file.
 
 foreach name {EXTRACT_LEFS EXTRACT_DEF EXTRACT_RULES EXTRACT_SETRC EXTRACT_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

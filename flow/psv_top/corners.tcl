@@ -74,8 +74,8 @@ proc read_constraints {} {
 # the rules, so the fast file is a copy of the slow one, kept under its own
 # name for flat timing.
 # Under 1p1 the open layout tool extracts the written DEF, as sign-off
-# does: on the first full 1p1 top the flow's own extraction read the strip's
-# long clock wires up to 16 ps faster at FF than sign-off's, and sign-off
+# does: on top trial 8 the flow's own extraction read the strip's
+# long clock wires up to 21.5 ps faster at FF than sign-off's, and sign-off
 # then found hold 14 ps short between two hub quarters where the flow read
 # +2 ps (scripts/extract_open.tcl).
 proc annotate_extracted {name} {

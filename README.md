@@ -18,32 +18,50 @@ routed partition alone is in `doc/psv_warp_layout.png`.
 ## Release 1.1 (in progress, not released)
 
 Release 1.1 rebuilds both levels' clock trees to make them shorter, with the RTL,
-function, budgets and outline goals of release 1.0. It is not signed off. The flow
-setting `CLOCK_PLAN=1p1` builds the trees by plan (`doc/plan.rst`, section Clock
-trees). The default stays `1p0`, so `make signoff` and `make release` still build the
-signed-off release 1.0; with the default the partition's clock stage gives a DEF
-byte-equal to release 1.0's. `make clock-trees` measures both levels' trees and
-`runs/clock_trees.rst` holds release 1.0's figures and every 1.1 trial.
+function, budgets and outline goals of release 1.0. **It is not released: the
+partition's new tree signs off, the top's does not.** The flow setting
+`CLOCK_PLAN=1p1` builds the trees by plan (`doc/plan.rst`, section Clock trees). The
+default is `1p0` (commit `42ad794`), so `make signoff` and `make release` build the
+signed-off release 1.0. A release attempt with `1p1` as the default (commit `8c585b1`)
+passed the partition's sign-off and failed the top's, and was stopped. `make
+clock-trees` and `make input-hold-miss` measure the trees and the partition's
+input-port hold; `runs/clock_trees.rst` holds release 1.0's figures and every 1.1 trial.
 
 | Target of release 1.1 | Release 1.0 | 1p1, best so far | Run |
 |---|---|---|---|
-| Partition mean clock arrival at SS (at most 220 ps) | 313.0 ps | 178.8 ps (TT 137.8, FF 115.4) | partition trial 6, sign-off |
-| Partition pin arrival at SS, all eight (at most 230 ps) | 288.1 to 362.9 ps | 321.4 to 359.8 ps on extracted wires | top trial 5, route stage |
-| Top mean `clk` arrival at SS (at most 450 ps) | 613.2 ps | not measured on a finished top | none |
-| Clock power at TT, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 2.794 mW (35% lower); top not measured | partition trial 6 |
-| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps | partition +51.0 / +10.0 ps | partition trial 6 |
-| Partition port skew at SS (limit 55.6 ps) | 14.0 ps | 42.3 ps | partition trial 6 |
-| Partition hold buffers on input-port registers (reported) | 823 | 359 (trial 2; not counted since) | partition trial 2 |
+| Partition mean clock arrival at SS (at most 220 ps) | 313.0 ps (TT 236.7, FF 194.6) | 178.6 ps (TT 137.6, FF 115.2), met | partition of the release attempt of `8c585b1`, sign-off |
+| Partition pin arrival at SS, all eight (at most 230 ps) | 288.1 to 362.9 ps | 321.4 to 359.8 ps on the flow's extraction (top trial 5); 359 to 407 ps on sign-off's (top trial 9); missed | route and finishing stages, no sign-off |
+| Top mean `clk` arrival at SS (at most 450 ps) | 613.2 ps | 598 ps (hub registers, flow timing on sign-off's extraction, top trial 9); missed | finishing stage, no sign-off |
+| Clock power at TT, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 2.793 mW (35% lower), met; top not measured | release attempt of `8c585b1` |
+| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps, top +8.6 / +8.0 ps | partition +56.0 / +6.9 ps, met; top failed (-3.5 / -9.9 ps) | release attempt of `8c585b1` |
+| Partition input-port hold buffers (reported) | 823 buffers; 206 ends, 10,334.6 ps, worst -39.1 ps before the buffers | 449 buffers; 204 ends, 6,362.9 ps, worst -28.6 ps before them (5 ps margin, hold cells and input delay 0 kept) | release attempt of `8c585b1`, `make hold-buffers`, `make input-hold-miss` |
+| Partition routed utilization (52% within half a point) | 51.98% | 51.85%, outline unchanged | release attempt of `8c585b1` |
+| Partition port skew at SS (limit 55.6 ps) | 14.0 ps | 42.1 ps | release attempt of `8c585b1` |
 
-Partition: the second tree design with the ECO's slew step (trial 6, layout built
-from commit `2ad36a1`'s scripts under `CLOCK_PLAN=1p1`) passed 28 sign-off checks and
-failed only `record`, whose recorded figures are release 1.0's; it has not been
-signed off with `--record` in a release run. Open: the top's 1p1 tree is routed but
-not finished or signed off. Its strip runs came out at default width and slow, and
-`u_warp6`'s pin, 712 um from `clk`, cannot reach 230 ps on such wires; the top mean,
-the top's clock power and the release (`make release` of 1.1, the DRC seeds, the
-integration notes) are open. The review of this plan is in `doc/design_review.rst`
-(C1 to C8); the trials are in `runs/clock_trees.rst`.
+The partition (release attempt of `8c585b1`, `SIGNOFF PASS`, 27 checks with
+`--record`; the lock check was not applicable because that clone stood outside the
+project's folder) meets every partition target. The top does not. Its sign-off in that
+run failed slack (setup -3.5 ps at SS, hold -1.8 ps at SS and -9.9 ps at FF on 69
+ends) and electrical (two hold buffer outputs at 334 ps, limit 320 ps). The causes
+found and the fixes since (`runs/clock_trees.rst`, trials 6 to 9):
+- The hub's quarters, balanced with long chains of delay buffers against a repeater's
+  long wire, stood 100 ps apart at FF. They now hang on an H along the strip.
+- The flow's own extraction read the strip's long clock wires up to 21 ps faster than
+  sign-off's. The top's routed stages now time on an extraction by the open layout tool
+  made as sign-off makes it.
+- Global routes read the strip's runs up to 155 ps slower than they routed. The quarters
+  are now balanced on the extracted wires only.
+
+On these fixes the top (trial 9) still misses setup by 44 ps, on 24 column sums behind
+`u_warp7`, whose pin carries six balance stages outside the common clock path.
+
+Open:
+- the top's `1p1` closure and sign-off, and with it the release commit, `make release`
+  of 1.1, the top's DRC seeds and the integration notes;
+- the pin and top-mean targets, which three top tree designs missed (first tree,
+  second tree, H-tree hub): `u_warp6`'s pin is 712 um of wire from `clk`, and the hub
+  follows the latest pin plus the partition's 179 ps (`signoff/pending`);
+- the review items C1 to C8 (`doc/design_review.rst`), each with what covers it.
 
 ## Status
 
