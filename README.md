@@ -140,7 +140,7 @@ in both.
 
 You need the sign-off command `signoff` (version 1.6d) on the path, and the tools
 listed in `tools/README.rst`: the four design tools for synthesis, place and route,
-simulation and equivalence, and the open tools (OpenROAD, Yosys, Verilator, KLayout).
+simulation and equivalence, and the open tools (OpenROAD, OpenSTA, Yosys, Verilator, KLayout).
 
 | Command | What it does |
 |---|---|
@@ -151,7 +151,8 @@ simulation and equivalence, and the open tools (OpenROAD, Yosys, Verilator, KLay
 | `make hold-buffers` | hold buffers of a layout by class (`HOLD_BUFFERS_DB`) |
 | `make hold-sessions` | fast-corner hold of each routed level read with the fast corner alone and with both corners loaded, against sign-off's reading; fails where the fast-only reading is above sign-off's by more than `HOLD_SESSIONS_TOLERANCE` |
 | `make clock-trees` | each level's clock arrivals, stages, tree cells, clock power, skew and hold buffers by class (`CLOCK_TREES_BUILD`, `CLOCK_TREES_LEVELS`) |
-| `make CLOCK_PLAN=1p1 ...` | any layout target with release 1.1's planned clock trees (in progress) |
+| `make CLOCK_PLAN=1p1 ...` | any layout target with release 1.1's planned clock trees (in progress; the top's routed stages then also run the open layout tool, `OPEN_ROAD`, for extraction) |
+| `make input-hold-miss` | hold at FF at the partition's input-port registers with and without their hold buffers' delay, on sign-off's FF wires (`INPUT_HOLD_DB`, `INPUT_HOLD_SPEF`); `make test-input-hold-miss` shows a missing SPEF stop it |
 | `make psv_warp-views` | the partition from synthesis to its routed GDS and views |
 | `make psv_top-place` | the top from synthesis to placement |
 | `make scan-shift`, `make x-after-reset`, `make flat-timing`, `make latency` | the project's own checks |
