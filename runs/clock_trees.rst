@@ -458,8 +458,10 @@ Top, trial 9
   by 55.9 ps after the finishing repair with its repeater chains taken out and by
   43.8 ps with the chains kept, and by 44.0 ps after the ECO, on 24 column sums of
   column 1 behind ``u_warp7``, whose pin carries six BUFx4 balance stages outside the
-  common clock path. The top was not signed off, and the default clock plan went back
-  to ``1p0``.
+  common clock path. Sign-off's slack and electrical checks on that layout (``-j 6``)
+  read setup -43.75 ps at SS and hold +2.3 ps at FF, against -44.0 and +2.4 ps in the
+  flow: on the open extraction the flow and sign-off agree within 0.3 ps. The top was
+  not signed off, and the default clock plan went back to ``1p0``.
 
 =============================================================== ============= ============= ============= =============
 Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4   1p1, 8c585b1

@@ -55,4 +55,4 @@ warp_1p1_full1,2026-12-24,psv_warp,signoff,56.0,0.0,3.6,0,0,4806.4,first full 1p
 warp_1p1_rel8c585b1,2026-12-24,psv_warp,signoff,56.0,0.0,6.9,0,0,4818.3,release attempt of 8c585b1 (clean clone outside the project folder: lock not applicable): SIGNOFF PASS 27 checks with --record; ECO hold margin 7.9 ps (233 buffers); mean 178.6/137.6/115.2 ps SS/TT/FF; clock power 2.793 mW; hold buffers 1539 (input 449); port skew 42.1 ps; utilization 51.85%
 top_1p1_rel8c585b1,2026-12-24,psv_top,signoff,-3.5,,-9.9,,,,release attempt of 8c585b1: flow +5.2/+8.3 ps; global routes put the west quarter 155 ps late, the stages added elsewhere left the hub mean at 689 ps on extracted wires; sign-off FAILED slack (setup -3.5 ps SS; hold -1.8 ps SS and -9.9 ps FF on 69 ends) and electrical (two hold buffer outputs at 334 ps); run stopped
 top_1p1_trial8,2026-12-24,psv_top,signoff,3.2,,-14.4,,,,quarters balanced on extracted wires only with stages also taken out: flow +2.3/+2.1 ps; sign-off slack and electrical only: hold -14.4 ps at FF on 76 hub ends (column to total sums across quarters); the open timer on the flow's SPEF and on sign-off's reads +2.10 and -14.37 ps on that end
-top_1p1_trial9,2026-12-24,psv_top,final,-44.0,-429.7,2.4,,0,,hub quarters on an H along the strip and the routed stages timed on the open layout tool's extraction: quarter means 411 to 448 ps on placed wires with no stage; routed pins 359 to 407 ps and quarters 535 to 593 ps (hub mean 598 ps); setup -44 ps on 24 column-1 sums behind u_warp7's six pin balance stages; not signed off
+top_1p1_trial9,2026-12-24,psv_top,final,-44.0,-429.7,2.4,,0,,hub quarters on an H along the strip and the routed stages timed on the open layout tool's extraction: quarter means 411 to 448 ps on placed wires with no stage; routed pins 359 to 407 ps and quarters 535 to 593 ps (hub mean 598 ps); setup -44 ps on 24 column-1 sums behind u_warp7's six pin balance stages; sign-off slack check alone read setup -43.75 ps and hold +2.3 ps (flow -44.0 and +2.4); not signed off
