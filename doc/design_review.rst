@@ -193,8 +193,8 @@ against the run records. The runs named here are recorded in *Clock trees*
        wires (with the open timer's driver list) and the top's pin balancing.
      - the partition's clock stage under the default setting gave a DEF byte-equal to
        release 1.0's, checked on the first and on the second tree design; ``make
-       signoff`` with the default setting on a clean clone of ``42ad794``: see the
-       README
+       signoff`` with the default setting on a clean clone of ``42ad794``: SIGNOFF
+       PASS at both levels, every own check passed, release 1.0's figures
    * - C7
      - A baseline of two buffer sizes lets the power target be met by moving drive into
        other cells, and the top had none.

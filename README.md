@@ -22,7 +22,11 @@ function, budgets and outline goals of release 1.0. **It is not released: the
 partition's new tree signs off, the top's does not.** The flow setting
 `CLOCK_PLAN=1p1` builds the trees by plan (`doc/plan.rst`, section Clock trees). The
 default is `1p0` (commit `42ad794`), so `make signoff` and `make release` build the
-signed-off release 1.0. A release attempt with `1p1` as the default (commit `8c585b1`)
+signed-off release 1.0: `make signoff THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 10"` on a
+clean clone of `42ad794` with an empty `build/` gave **SIGNOFF PASS** for `psv_warp`
+(29 checks) and `psv_top` (30 checks), lock and record included, and 16 of 16 steps,
+in 68 minutes, with release 1.0's figures (partition setup +9.6 ps, hold +3.9 ps; top
+setup +8.6 ps, hold +8.0 ps, 346.92 mW). A release attempt with `1p1` as the default (commit `8c585b1`)
 passed the partition's sign-off and failed the top's, and was stopped. `make
 clock-trees` and `make input-hold-miss` measure the trees and the partition's
 input-port hold; `runs/clock_trees.rst` holds release 1.0's figures and every 1.1 trial.
