@@ -50,22 +50,36 @@ foreach name [slew_violators] {
 # A register that misses setup by a few picoseconds, with hundreds to spare
 # on the paths that it starts and enough hold slack at FF, gets clock
 # buffers before its clock pin: about 28 ps at SS and 18 at FF each.
+# Under 1p1 the registers are clocked later up to a setup slack of 15 ps,
+# so that sign-off keeps release 1.0's +8.6 ps at the top, and a stage is
+# counted as 25 ps: two stages gave 49.9 ps on the extracted wires of the
+# first trial.
 set skew_stage 28.0
 set skew_stage_fast 18.0
 set skew_hold_keep 15.0
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+set skew_target 0.0
+if {$::env(CLOCK_PLAN) ne "1p0"} {
+  set skew_stage 25.0
+  set skew_target 15.0
+}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $skew_target] {
   set endpoint [get_property $path endpoint]
   set register [get_cells -quiet -of_objects $endpoint]
   if {$register eq "" || ![get_property $register is_sequential] || [get_property $register is_macro]} {
     continue
   }
   set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
-  set stages [expr {int(ceil(-[get_property $path slack] / $skew_stage))}]
+  set stages [expr {int(ceil(($skew_target - [get_property $path slack]) / $skew_stage))}]
   set later [lindex [find_timing_paths -path_delay max -corner slow -from $clock_pin] 0]
   set hold [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
+  # Under 1p1 the column sums that miss setup on the latest partition pin
+  # take the same bits from the nearer partitions through two or three
+  # gates, with -2 to 20 ps of hold at FF: the hold repair and the branch
+  # padding below take those short paths, so hold bars no register.
+  set hold_need [expr {$::env(CLOCK_PLAN) eq "1p0" ? $stages * $skew_stage_fast + $skew_hold_keep : -1e9}]
   if {$clock_pin eq "" || $later eq "" || $hold eq "" ||
       [get_property $later slack] < 3 * $stages * $skew_stage ||
-      [get_property $hold slack] < $stages * $skew_stage_fast + $skew_hold_keep} {
+      [get_property $hold slack] < $hold_need} {
     continue
   }
   lassign [[$block findInst [get_full_name $register]] getLocation] x y
@@ -87,8 +101,73 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 
 # Pad the hold ends that the later clocks left short
 # The scan input of a register clocked later loses hold to the register
-# before it in the chain.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
+# before it in the chain. Under 1p1 the margin is 9 ps, for release 1.0's
+# +8.0 ps at sign-off.
+set eco_hold_margin [expr {$::env(CLOCK_PLAN) eq "1p0" ? 5 : 9}]
+# Under 1p1 the repair may not take a path's setup below the 15 ps that the
+# later clocks gave it.
+set eco_hold_setup [expr {$::env(CLOCK_PLAN) eq "1p0" ? {} : [list -setup_margin $skew_target]}]
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_setup -max_buffer_percent 30 {*}$::hold_repair_options
+
+# Pad the short branches that the hold repair could not reach
+# The repair buffers a hold end at its own pin. A column sum's bit takes a
+# nearer partition's result through two full adders and the latest
+# partition's through the carry chain, which meet in the last adder, so
+# the end's own pin has no setup to give. A buffer goes instead on the
+# first pin of the short path whose setup slack, over every path through
+# it, takes the buffers' slow delay and 10 ps more. An end may have more than
+# one short path, so the search runs again on what is left.
+proc pad_short_branches {margin} {
+  set cell BUFx2_ASAP7_75t_R
+  set pad_fast 12.0
+  set pad_slow 36.0
+  set setup_keep 10.0
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
+    set slack [get_property $path slack]
+    set count [expr {int(ceil(($margin - $slack) / $pad_fast))}]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$count > 3} {
+      puts [format "repair: %s short of hold by %.1f ps, left to sign-off" $endpoint [expr {$margin - $slack}]]
+      continue
+    }
+    set chosen ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+        continue
+      }
+      set cell_of [get_cells -of_objects $pin]
+      if {[get_property $cell_of is_macro] || [get_property $pin slack_min] >= $margin} {
+        continue
+      }
+      if {[get_property $pin slack_max] >= $count * $pad_slow + $setup_keep} {
+        set chosen $pin
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "repair: %s short of hold by %.1f ps, no branch with setup to give" $endpoint [expr {$margin - $slack}]]
+      continue
+    }
+    lassign [[[ord::get_db_block] findInst [get_full_name $cell_of]] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $chosen -location [list [um $x] [um $y]] \
+        -buffer_name hold_branch -net_name hold_branch
+    }
+    incr padded $count
+    puts [format "repair: %s hold %.1f ps, %d buffers at %s" $endpoint $slack $count [get_full_name $chosen]]
+  }
+  puts "repair: $padded branch buffers"
+  return $padded
+}
+if {$::env(CLOCK_PLAN) ne "1p0"} {
+  foreach pass {1 2 3} {
+    if {[pad_short_branches $eco_hold_margin] == 0} {
+      break
+    }
+  }
+}
 
 global_connect
 legalize_in_hub
