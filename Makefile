@@ -11,10 +11,9 @@ include flow/common/rules.mk
 
 DESIGNS := $(sort psv_warp psv_top $(basename $(notdir $(wildcard $(DESIGNS_DIR)/*.json))))
 
-# Clock plan: 1p0 (the default, release 1.0) builds the trees with the
-# builder's stock settings; 1p1 (release 1.1, not yet signed off at the top)
-# builds both levels' trees by plan
-CLOCK_PLAN ?= 1p0
+# Clock plan: 1p1 (release 1.1, the default) builds both levels' trees by
+# plan; 1p0 builds release 1.0's trees with the builder's stock settings
+CLOCK_PLAN ?= 1p1
 ifeq ($(filter 1p0 1p1,$(CLOCK_PLAN)),)
 $(error CLOCK_PLAN must be 1p0 or 1p1, not '$(CLOCK_PLAN)')
 endif
