@@ -14,7 +14,7 @@ $(CHECK_TARGETS): THREADS := $(CHECKS_THREADS)
 # Cell models from the slow Liberty. The clock gate has no function there and
 # comes from sim/, as does the SRAM.
 CHECK_CELL_LIBS := $(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(LIB_FILES_SS))
-CHECK_SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv
+CHECK_SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/ICG_ASAP7_75t_L.sv sim/fakeram_256x128.sv
 
 $(CHECKS_BUILD)/models/cells.v: $(CHECK_CELL_LIBS)
 	@mkdir -p $(@D)
