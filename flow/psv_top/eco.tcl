@@ -17,15 +17,117 @@ foreach pass {1 2} {
 report_stage eco_start
 
 # Lock every placed cell, so that only the new ones move
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+proc eco_begin {} {
+  remove_fillers
+  set ::locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked [$inst getName]
+    }
   }
+  global_route -start_incremental
 }
-global_route -start_incremental
+
+# Place the new cells, route the changed nets and write the sign-off database
+# and netlists, before extraction
+proc eco_route_and_write {} {
+  set block [ord::get_db_block]
+  global_connect
+  legalize_in_hub
+  foreach name $::locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  global_route -end_incremental
+
+  # Fill again and route the changed nets
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  set drc_report $::build/reports/eco_route_drc.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_time_limit 3000 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
+    close $file
+  }
+  puts "drc: $violations router violations after the ECO"
+  route_shorts $drc_report
+  check_placement
+  drt::check_drc -output_file $::build/reports/final_drc.rpt
+  puts "drc: final check done"
+
+  set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
+  write_def $::build/final.def
+  write_db $::build/final.odb
+  write_verilog -remove_cells $physical $::build/final.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $::build/final_pg.v
+}
+
+# Hold ends of the top below a margin at FF in flat timing, each a list of
+# the end, its slack and the pins of its short path, from a session of the
+# layout tool on the final netlists and wires of both levels
+proc flat_hold_ends {margin} {
+  set output [exec env FLAT_LIBS=$::env(FAST_LIB_FILES) FLAT_SDC=$::env(PSV_TOP_SDC) \
+    FLAT_TOP_NETLIST=$::build/final.v FLAT_TOP_SPEF=$::build/final_fast.spef \
+    FLAT_PART_NETLIST=$::env(PSV_WARP_NETLIST) FLAT_PART_SPEF=$::env(PSV_WARP_SPEF) \
+    FLAT_INSTANCES=$::env(PSV_WARP_INSTANCES) FLAT_MARGIN=$margin FLAT_THREADS=$::env(PSV_TOP_THREADS) \
+    {*}$::env(FLAT_RUN) [file join $::project_dir scripts flat_hold_ends.tcl]]
+  set ends {}
+  foreach line [split $output \n] {
+    if {[string match "flat_hold_end *" $line]} {
+      lappend ends [lrange $line 1 end]
+    } elseif {[string match "flat_hold_ends:*" $line]} {
+      puts $line
+    }
+  }
+  if {![string match "*flat_hold_ends: done*" $output]} {
+    error "flat hold ends: the session ended without its last line"
+  }
+  return $ends
+}
+
+# Buffers on the first top-level pin of a flat short path whose setup slack
+# on the views takes their slow delay and 10 ps more
+proc pad_flat_end {line margin} {
+  set pad_fast 12.0
+  set pad_slow 36.0
+  lassign $line endpoint slack
+  set count [expr {max(1, min(3, int(ceil(($margin - $slack) / $pad_fast))))}]
+  foreach name [lrange $line 2 end] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $pin slack_max] < $count * $pad_slow + 10.0} {
+      continue
+    }
+    # One round pads a pin once: ends that share it wait for the next round
+    if {[lsearch -exact $::flat_pins $name] >= 0} {
+      puts [format "pad: %s flat hold %.1f ps, %s padded in this round" $endpoint $slack $name]
+      return 0
+    }
+    lappend ::flat_pins $name
+    lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name hold_flat -net_name hold_flat
+    }
+    puts [format "pad: %s flat hold %.1f ps, %d buffers at %s" $endpoint $slack $count $name]
+    return $count
+  }
+  puts [format "repair: %s flat hold %.1f ps, no pin with setup to give" $endpoint $slack]
+  return 0
+}
+
+eco_begin
 
 # Buffer the nets that stay over the slew limit behind a full adder
 # FAx1 is the only full adder, and two of them drive 35 to 40 um into
@@ -156,7 +258,7 @@ proc pad_short_branches {margin} {
         -buffer_name hold_branch -net_name hold_branch
     }
     incr padded $count
-    puts [format "repair: %s hold %.1f ps, %d buffers at %s" $endpoint $slack $count [get_full_name $chosen]]
+    puts [format "pad: %s hold %.1f ps, %d buffers at %s" $endpoint $slack $count [get_full_name $chosen]]
   }
   puts "repair: $padded branch buffers"
   return $padded
@@ -169,44 +271,40 @@ if {$::env(CLOCK_PLAN) ne "1p0"} {
   }
 }
 
-global_connect
-legalize_in_hub
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-global_route -end_incremental
-
-# Fill again and route the changed nets
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-set drc_report $build/reports/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_time_limit 3000 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
-  close $file
-}
-puts "drc: $violations router violations after the ECO"
-route_shorts $drc_report
-check_placement
-drt::check_drc -output_file $build/reports/final_drc.rpt
-puts "drc: final check done"
-
-# Write the sign-off database and netlists before extraction
-set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
-write_def $build/final.def
-write_db $build/final.odb
-write_verilog -remove_cells $physical $build/final.v
-write_verilog -include_pwr_gnd -remove_cells $physical $build/final_pg.v
+eco_route_and_write
 
 # Report final timing at both corners on extracted wires
 annotate_extracted final
 report_stage final
+
+# Pad the hold ends that flat timing reads short
+# Flat timing by the layout tool counts a gate's inputs that carry one signal
+# as switching together, and the partition's view hides which of its pins do
+# (equal result bits share a register). On the first 1p1 release run that read
+# six column sums 20 to 22 ps lower flat than on the views at FF
+# (column_square[60]: +10.25 ps against -11.79 ps). Under 1p1 a session of
+# scripts/flat_hold_ends.tcl on the final netlists and wires lists the top's
+# ends below 3 ps at FF in the func mode, with the pins of each short path;
+# each gets BUFx2 on the first of those pins whose setup slack takes them.
+if {$::env(CLOCK_PLAN) ne "1p0"} {
+  set flat_margin 3.0
+  foreach round {1 2 3} {
+    set flat_lines [flat_hold_ends $flat_margin]
+    if {![llength $flat_lines]} {
+      break
+    }
+    eco_begin
+    set ::flat_pins {}
+    set flat_padded 0
+    foreach line $flat_lines {
+      incr flat_padded [pad_flat_end $line $flat_margin]
+    }
+    puts "repair: flat round $round, $flat_padded buffers on [llength $flat_lines] ends that flat timing read short"
+    eco_route_and_write
+    annotate_extracted final
+    report_stage final
+  }
+  set left [flat_hold_ends 0.0]
+  puts "repair: flat timing reads [llength $left] ends below 0 ps of hold at FF after the pads"
+}
 report_power -corner slow > $build/reports/final_power.rpt

@@ -88,8 +88,14 @@ test-check-floorplan-top: $(PSV_TOP_BUILD)/3_place.odb
 # view of that corner.
 PSV_WARP_FAST_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_FF.lib)
 PSV_WARP_GDS ?= $(PSV_WARP_READY)/psv_warp.gds
+# The ECO under 1p1 also times the final netlists of both levels flat, in a
+# session of the layout tool of its own.
+PSV_WARP_NETLIST ?= $(CURDIR)/build/psv_warp/final.v
+PSV_WARP_SPEF ?= $(CURDIR)/build/psv_warp/final.spef
 psv_top_corner_env = $(psv_top_env) FAST_LIB_FILES="$(LIB_FILES_FF)" PSV_WARP_FAST_LIBS="$(PSV_WARP_FAST_LIBS)" \
-  CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)"
+  CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)" \
+  PSV_WARP_NETLIST=$(PSV_WARP_NETLIST) PSV_WARP_SPEF=$(PSV_WARP_SPEF) \
+  PSV_WARP_INSTANCES="u_warp0 u_warp1 u_warp2 u_warp3 u_warp4 u_warp5 u_warp6 u_warp7" FLAT_RUN="$(LAYOUT_RUN)"
 PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl scripts/extract_open.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
 
 # Run one later stage script with its log, and show its timing lines
@@ -135,7 +141,7 @@ $(PSV_TOP_BUILD)/7_repair.odb: $(PSV_TOP_SCRIPTS)/finish.tcl $(PSV_TOP_SCRIPTS)/
 	$(call psv_top_late_stage,finish,7_finish)
 
 # ECO on the repaired database, then the sign-off database, netlist and SPEF
-$(PSV_TOP_BUILD)/final.odb: $(PSV_TOP_SCRIPTS)/eco.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/7_repair.odb
+$(PSV_TOP_BUILD)/final.odb: $(PSV_TOP_SCRIPTS)/eco.tcl scripts/flat_hold_ends.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/7_repair.odb
 	$(call psv_top_late_stage,eco,8_eco)
 
 # Stream the top with the kit's cells and the partition's own GDS. The
