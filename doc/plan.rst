@@ -403,7 +403,7 @@ Partition (``1p1``)
   the flow and +3.6 ps at sign-off at FF, on the input port ``iss_prep_index[2]``
   (release 1.0: +3.9 ps); padded to 7.9 ps, sign-off read +6.9 ps.
 
-Top (``1p1``, not signed off)
+Top (``1p1``)
   The trunk runs from a buffer at the south-edge ``clk`` port up the channel between
   columns 1 and 2 to two buffers in the hub strip. The west one drives one wire past
   column 1's tap to a repeater that reaches column 0's tap, and the east one drives
@@ -439,8 +439,26 @@ Top (``1p1``, not signed off)
   register's own clock net from the tree's keep for its buffers.
 
   On sign-off's extraction the pins come out at 359 to 407 ps and the hub's mean at
-  598 ps at SS (top trial 9), and setup misses by 44 ps on column sums behind
-  ``u_warp7``, whose pin carries six balance stages outside the common clock path.
+  598 ps at SS (top trial 9). Before the ECO, setup missed by 44 ps on column sums
+  behind ``u_warp7``, whose pin carries six balance stages outside the common clock
+  path, so the derate acts on about 900 ps of launch and capture tree. The ECO closes
+  them under ``1p1`` (``flow/psv_top/eco.tcl``): every register below +15 ps of setup
+  at SS, with three times the added delay to spare on the paths it starts, is clocked
+  later by BUFx4 stages counted at 25 ps (two gave 49.9 ps on the extracted wires).
+  A column sum's bit also takes a nearer partition's result through two full adders,
+  with -2 to 20 ps of hold at FF, and that short path meets the long carry path in the
+  last adder, so the end's own pin has no setup to give for a hold buffer. Hold repair
+  runs at a 9 ps margin without taking any path's setup below 15 ps, and what it
+  leaves gets a BUFx2 on the first pin of the short path whose setup slack, over every
+  path through it, takes the buffer's slow delay and 10 ps more (up to three passes).
+  Flat timing by the layout tool counts a gate's inputs that carry one signal as
+  switching together, and the partition's view hides which of its result pins do
+  (equal bits share a register), so six column sums read 20 to 22 ps lower flat than
+  on the views at FF. The ECO therefore times both levels' final netlists flat
+  (``scripts/flat_hold_ends.tcl``) and pads every top end below 3 ps there, on the
+  first pin of its flat short path with the setup slack to take the buffers, then
+  routes and extracts again, for up to three rounds.
+
   ``u_warp6``'s pin is 712 um of Manhattan distance from ``clk``; the tree's wires came
   out at default width (the router tapered every segment of the double-width nets),
   and with buffers every 150 to 200 um on M6 and M7 that alone is about 250 ps at SS,

@@ -463,6 +463,59 @@ Top, trial 9
   flow: on the open extraction the flow and sign-off agree within 0.3 ps. The top was
   not signed off, and the default clock plan went back to ``1p0``.
 
+Top, trial 10 (the ECO under ``1p1``)
+  Trial 9's repaired database (``7_repair``) through a new ECO stage (commit
+  ``0f4d65d``, plan, section Clock trees). The 24 column sums had 3 to 20 ps of hold
+  at FF from the nearer partitions' bits, which reach them through two full adders and
+  meet the carry path from ``u_warp7`` in the last adder. The old ECO passed every one
+  of them over for hold, and a hold repair at the end's pin took back the setup that a
+  later clock gave (column value 154: -3.6 ps, one stage later, then +0.7 ps after the
+  repair). The new ECO clocks 45 registers later by one or two BUFx4 stages, repairs
+  hold at a 9 ps margin without taking setup below 15 ps (466 buffers), and puts 14
+  BUFx2 on the first pin of each short path left whose setup slack can take them (three
+  passes). The flow read setup +14.2 ps at SS and hold +9.1 ps at FF; sign-off's slack
+  and electrical checks on that database (``-j 6``) passed:
+
+  ::
+
+     PASS  electrical   13 of 13 items passed
+     PASS  slack        42 of 42 items passed
+     figures: period_ns=1.111 setup_slack_ns=0.014557 hold_slack_ns=0.008937
+
+Release run of ``184b480``
+  ``make release`` with ``1p1`` the default and trial 10's ECO, on a clean clone beside
+  the project's folder. Both levels signed off (``SIGNOFF PASS``, 28 and 29 checks with
+  lock and ``--record``; partition setup +56.0 ps and hold +6.9 ps, top +14.6 ps and
+  +8.9 ps), and the top's layout was byte-equal to trial 10's up to the ECO. Three own
+  checks failed, so the run stopped before the hand-off:
+
+  - ``scan-shift`` at both levels: the simulator had no model of the LVT clock gates
+    ``ICGx1`` to ``ICGx5`` of the new trees (commit ``155e5ba`` adds them; both final
+    netlists of the run then shifted, 24 and 216 chains);
+  - ``flat-timing``, func at FF: top and boundary hold -11.8 ps at 7 ends, column sums
+    fed by ``u_warp1`` and ``u_warp4``. The layout tool's ``report_dcalc`` gave
+    ``FAx1_ASAP7_75t_R`` ``_40775_`` CI to SN -8.78 ps, counting two of the gate's
+    inputs that carry one signal as switching together (its default; ``tools/``),
+    where the open timer (OpenSTA 3.1.0) on the same session script read +11.88 ps
+    and the end +10.24 ps. The views hide
+    which of the partition's result pins carry one signal. The ECO now times both
+    levels flat and pads what that reads short (commit ``0d6dd0d``): on trial 9's
+    repaired database 11, then 5, then 0 ends below 3 ps, 10 buffers; ``make
+    flat-timing`` then passed every session (top and boundary hold +3.1 ps at FF), and
+    sign-off's slack and electrical checks passed at setup +14.6 ps and hold +8.9 ps.
+    The flat session stops with a FAIL line on a missing input (seen with a missing
+    SPEF), and the ECO stops when the session ends without its last line.
+
+Top, synthesis without its 200 ps margin (review item C3)
+  The top synthesized against the ``1p1`` partition's views without the margin's
+  constraints file gave 21,227 cells (22,377 with it; synthesis's own estimate +6 ps
+  against -53 ps), and the ``1p1`` flow with the ECO above took it to the final
+  database (build ``b15``, four threads). The flow read setup +21.4 ps at SS and hold
+  +5.9 ps at FF. Sign-off's slack and electrical checks on it (``-j 4``) passed, with
+  setup +21.8 ps and hold +5.9 ps. Its hold is below release 1.0's +8.0 ps, which
+  release 1.1 may not go under, and the layout was not taken through the rest of
+  sign-off, so the margin stays in release 1.1.
+
 =============================================================== ============= ============= ============= =============
 Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4   1p1, 8c585b1
 =============================================================== ============= ============= ============= =============

@@ -90,11 +90,11 @@ PSV_WARP_FAST_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_FF.lib)
 PSV_WARP_GDS ?= $(PSV_WARP_READY)/psv_warp.gds
 # The ECO under 1p1 also times the final netlists of both levels flat, in a
 # session of the layout tool of its own.
-PSV_WARP_NETLIST ?= $(CURDIR)/build/psv_warp/final.v
-PSV_WARP_SPEF ?= $(CURDIR)/build/psv_warp/final.spef
+PSV_TOP_FLAT_NETLIST ?= $(CURDIR)/build/psv_warp/final.v
+PSV_TOP_FLAT_SPEF ?= $(CURDIR)/build/psv_warp/final.spef
 psv_top_corner_env = $(psv_top_env) FAST_LIB_FILES="$(LIB_FILES_FF)" PSV_WARP_FAST_LIBS="$(PSV_WARP_FAST_LIBS)" \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" FILL_CELLS="$(FILL_CELLS)" \
-  PSV_WARP_NETLIST=$(PSV_WARP_NETLIST) PSV_WARP_SPEF=$(PSV_WARP_SPEF) \
+  PSV_WARP_NETLIST=$(PSV_TOP_FLAT_NETLIST) PSV_WARP_SPEF=$(PSV_TOP_FLAT_SPEF) \
   PSV_WARP_INSTANCES="u_warp0 u_warp1 u_warp2 u_warp3 u_warp4 u_warp5 u_warp6 u_warp7" FLAT_RUN="$(LAYOUT_RUN)"
 PSV_TOP_CORNERS := $(PSV_TOP_SCRIPTS)/corners.tcl scripts/extract_open.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_WARP_FAST_LIBS) $(LAYOUT_HOOKS)
 
