@@ -115,7 +115,8 @@ Review of the release 1.1 clock plan
 The plan for shorter clock trees (release 1.1) was reviewed against the requirements,
 the locked limits and the signed-off release 1.0. Each finding below was checked
 against the run records. The runs named here are recorded in *Clock trees*
-(``runs/clock_trees.rst``). Where a run has not been made yet, the cell says so.
+(``runs/clock_trees.rst``); "the release run" is ``make release`` of the release
+commit ``5c12dad``. Where a run has not been made, the cell says so.
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +139,9 @@ against the run records. The runs named here are recorded in *Clock trees*
        its miss before repair. The 5 ps margin, the hold cells and the minimum input
        delay of 0 stay.
      - ``make input-hold-miss`` and hold buffers by class (run record): release
-       1.0 206 ends, 823 buffers, 10,334.6 ps, worst -39.1 ps before the buffers; the
-       1p1 partition of the release attempt of ``8c585b1`` 449 buffers, 6,362.9 ps,
-       worst -28.6 ps before them
+       1.0 206 ends, 823 buffers, 10,334.6 ps, worst -39.1 ps before the buffers;
+       release 1.1 (the release run) 204 ends, 449 buffers, 6,362.9 ps, worst -28.6 ps
+       before them
    * - C2
      - Hold repair in a fast-only session cannot see setup at SS, and would pad the
        input-port ends whose setup at SS (+9.6 ps, five hold buffers deep) is already
@@ -153,9 +154,10 @@ against the run records. The runs named here are recorded in *Clock trees*
        covers the 2.9 ps.
      - ``make hold-sessions`` on release 1.0 at both levels: the partition passes,
        and the top reads 33 ends 0.30 to 0.44 ps above sign-off, each with at least
-       78 ps of hold slack; not run on a 1p1 layout. The 1p1 partition's ECO pads to
-       the 5 ps margin plus 2.9 ps (sign-off +6.9 ps at FF in the release attempt of
-       ``8c585b1``)
+       78 ps of hold slack; on the release run both levels pass (partition 13,527 and top 15,576 ends, none
+       more than 0.3 ps above sign-off; worst fast-only reading +6.88 ps and +8.95 ps). The 1p1 partition's ECO pads to the
+       5 ps margin plus 2.9 ps, the top's to 9 ps; sign-off setup at SS and hold at FF
+       in the release run: partition +56.0 / +6.9 ps, top +14.6 / +8.9 ps
    * - C3
      - The top's 200 ps synthesis margin covers 150 to 300 um of wire and repeaters
        from the partitions, not the tree, and a netlist built with it always shows
@@ -163,15 +165,20 @@ against the run records. The runs named here are recorded in *Clock trees*
      - minor
      - The margin stays unless a trial synthesis without it, taken to routed timing on
        the new tree, closes.
-     - not run: the top's new tree has not closed routed timing
+     - trial synthesis without the margin (21,227 cells against 22,377), taken
+       through the 1p1 flow to its final database: sign-off's slack check passed at
+       setup +21.8 ps and hold +5.9 ps. That hold is below release 1.0's +8.0 ps,
+       which release 1.1 may not go under, and the rest of sign-off was not run on
+       it, so the margin stays in release 1.1 (run record, top synthesis without its
+       margin)
    * - C4
      - Rows 1 and 2 are placed R180, so row 2's clock pins face row 1's back edge about
        155 um from the hub strip, and a spine along the strip cannot tap them.
      - minor
      - The column tap in the strip drives row 2's pin across row 1 on M5 to M7, and
        the pins are then brought to one arrival by delay buffers.
-     - pin arrivals of all eight partitions on extracted wires, top trials 5 and 9
-       (321.4 to 359.8 ps and 359 to 407 ps at SS)
+     - pin arrivals of all eight partitions on sign-off's wires in the release run:
+       370.8 to 393.5 ps at SS (286.7 to 322.3 ps at TT, 237.4 to 286.7 ps at FF)
    * - C5
      - The hub's registers cannot be clocked before the partitions' registers, since
        the partition's minimum input delay of 0 rests on that, so the top's mean falls
@@ -180,30 +187,32 @@ against the run records. The runs named here are recorded in *Clock trees*
      - A delay chain at the root of the hub's tree holds the hub's mean arrival at or
        after the latest pin's arrival plus the partition's own clock delay from its
        view.
-     - pin and register arrivals in top trials 6 to 9; sign-off of the release
-       attempt of ``8c585b1`` read hold -1.8 ps at SS at a partition-to-column end,
-       so the top is not closed
+     - pin and register arrivals in the release run (pins 370.8 to 393.5 ps, the top's registers 525.5 to 647.8 ps, mean 562.9 ps at
+       SS); sign-off's
+       slack check of the release run passed at both corners, hold +8.9 ps at FF
    * - C6
      - Hold repair and synthesis-margin changes outside the flow setting would change
        the default release 1.0 build before the new trees sign off.
      - minor
-     - Every change of the job sits behind ``CLOCK_PLAN``, whose default stays
-       ``1p0`` (made ``1p1`` for one release attempt, then ``1p0`` again): the
-       partition's pin plan, both trees, the slew repair on extracted
-       wires (with the open timer's driver list) and the top's pin balancing.
+     - Every change of the job sits behind ``CLOCK_PLAN``: the partition's pin plan,
+       both trees, the slew repair on extracted wires (with the open timer's driver
+       list), the top's pin balancing, the open extraction and the top's ECO. Its
+       default stayed ``1p0`` until both levels signed off, and became ``1p1`` in the
+       release commit.
      - the partition's clock stage under the default setting gave a DEF byte-equal to
        release 1.0's, checked on the first and on the second tree design; ``make
-       signoff`` with the default setting on a clean clone of ``42ad794``: SIGNOFF
-       PASS at both levels, every own check passed, release 1.0's figures
+       signoff`` with ``1p0`` the default on a clean clone of ``42ad794``: SIGNOFF PASS
+       at both levels, every own check passed, release 1.0's figures. The ECO stage of the release commit under ``1p0``, on
+       release 1.0's repaired top database, wrote a DEF and netlist byte-equal to
+       release 1.0's (DEF SHA-256 ``b909723e...``)
    * - C7
      - A baseline of two buffer sizes lets the power target be met by moving drive into
        other cells, and the top had none.
      - minor
      - Clock power is every cell that the clock ports reach through buffers, inverters
        and clock gates, plus the clock nets, at both levels.
-     - clock power rows of the run record: partition 4.306 mW in release 1.0, 2.793 mW
-       in the release attempt of ``8c585b1`` (sign-off's figure); the top's 1p1 clock
-       power not measured
+     - clock power rows of the run record: partition 4.306 mW in release 1.0 and
+       2.793 mW in release 1.1; top 4.011 mW and 3.051 mW (sign-off's figures)
    * - C8
      - The partition's height may change with its routed area, which moves the top's
        outline and the feed points of its sign-off configuration, with 0.17 points of
@@ -212,5 +221,5 @@ against the run records. The runs named here are recorded in *Clock trees*
      - The top's outline, bump plan and feed points follow, and its IR drop is judged
        again.
      - the 1p1 partition keeps release 1.0's outline (32,270 um2, 51.85% routed), so
-       the top's outline, bumps and feed points stand; the top's IR drop was not judged
-       on a 1p1 partition
+       the top's outline, bumps and feed points stand; sign-off's ``ir`` at the top in
+       the release run passed at 1.20% on VDD and 1.28% on VSS (limit 1.5%)

@@ -10,11 +10,67 @@ interface), and the sizes and budgets behind them in the specification (Modena-P
 specification).
 
 Every figure in these notes comes from the hand-off tables in ``build/handoff/`` that a
-clean ``make release`` wrote for release 1.0 (tag ``v1.0``, commit ``3a62f4f``). The
+clean ``make release`` wrote: those of section Release 1.1 from release 1.1's run (commit
+``5c12dad``), and the others from release 1.0's (tag ``v1.0``, commit ``3a62f4f``). The
 tables quoted here were read from a repeat of that run on a clean clone of commit
 ``bee3e9a``, which changes only documents and run records: its sign-off figures were
 the same as the release run's, and its top DEF and GDS were byte-equal to it (SHA-256
 ``b909723e...`` and ``1676de53...``). Each section names the table to read.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``5c12dad``) changes the clock trees of both levels and nothing
+of the RTL, the ports, the outline, the bump plan or the budgets. The section below
+gives the figures that changed, from the hand-off tables of the clean ``make
+release`` of ``5c12dad``. The later sections keep release 1.0's figures where this one
+gives no new ones; the views, tables and checks that they describe are the same.
+
+What changed for you:
+
+- The insertion delay to balance at ``clk`` is shorter. The mean arrival at the
+  top's registers (``clock_arrival.csv``), and so the reference of every ``clk`` port
+  budget, moved as follows. The ``hclk`` tree is rebuilt too.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``clk`` mean, 1.0 / 1.1
+       - ``hclk`` mean, 1.0 / 1.1
+       - Partition ``clk`` mean (its own pin), 1.0 / 1.1
+     * - SS
+       - 613.2 / 562.9 ps
+       - 191.3 / 153.6 ps
+       - 313.0 / 178.6 ps
+     * - TT
+       - 462.3 / 451.3 ps
+       - 145.0 / 119.8 ps
+       - 236.7 / 137.6 ps
+     * - FF
+       - 377.0 / 386.8 ps
+       - 119.5 / 100.8 ps
+       - 194.6 / 115.2 ps
+
+  At FF the top's mean is 9.8 ps later than in release 1.0: more of the new tree's
+  delay lies in long repeated wires on M6 and M7, whose delay falls less from SS to FF
+  than a cell's (traced at the hub's quarters, run record of the clock trees).
+- The budgets themselves are unchanged. The hand-off SDC files give every delay as a
+  number counted from the clock edge at the port, with the new reference registers'
+  arrivals in their headers, so read the release 1.1 files, not release 1.0's.
+- The partition pins are clocked at 370.8 to 393.5 ps at SS from ``clk`` (release 1.0:
+  288.1 to 362.9 ps), because the partition's own tree is shorter (178.6 ps against
+  313.0 ps) and its registers stand where they did relative to the hub's.
+- Power on the workload at TT with the partitions is 335.2 mW (release 1.0: 346.9 mW);
+  each rail carries 478.8 mA and drops 1.20% on VDD and 1.28% on VSS at the top
+  (``power.csv``), against 1.24% and 1.33%.
+- The hand-off SDC files read the top's output hold at FF in ``func`` and ``shift`` at
+  -2.1 ps, where sign-off reads +28.9 ps: a number cannot carry the reconvergence
+  credit between the reference register and the register behind the output
+  (``sdc_timing.csv``). In release 1.0 every reading was positive. Judge output hold
+  at the top with propagated clocks, or add the credit.
+- The final top has 45,088 cells with taps (39.9% RVT, 60.1% LVT by count, no SLVT;
+  ``vt_mix.txt``), and each level's clock tree 446 cells.
 
 Views
 -----

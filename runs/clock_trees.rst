@@ -87,6 +87,11 @@ Release 1.0              release run of commit ``3a62f4f``, repeated on a clean 
                          input-hold-miss`` on its final layout and sign-off results, given
                          in the partition table at the end of the trials (the full tables
                          above keep release 1.0 only); the top of that run failed sign-off
+Release 1.1              release run of commit ``5c12dad`` (``make release``, clean clone
+                         beside the project's folder), measured by ``make clock-trees``,
+                         ``make input-hold-miss`` and ``make hold-sessions`` on its final
+                         layouts and sign-off results; given in section Release 1.1 and
+                         in the tables at the end (the full tables above keep release 1.0)
 ======================== ==================================================================
 
 Clock arrival
@@ -516,21 +521,72 @@ Top, synthesis without its 200 ps margin (review item C3)
   release 1.1 may not go under, and the layout was not taken through the rest of
   sign-off, so the margin stays in release 1.1.
 
-=============================================================== ============= ============= ============= =============
-Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4   1p1, 8c585b1
-=============================================================== ============= ============= ============= =============
-Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0 179.2 / 138.1 178.6 / 137.6
-                                                                / 194.6       / 133.4       / 115.7       / 115.2
-Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1 not measured  138.7 / 220.7
-Tree cells / area                                               676 / 172.2   850 / 182.0   not measured  446 / 129.7
-Clock power at TT, mW                                           4.306         3.705         2.793         2.793
-Level power at TT, mW                                           39.832        39.329        38.336        38.374
-Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6  +34.9 / +4.2  +56.0 / +6.9
-Port skew at SS, ps (limit 55.6)                                14.0          161.7         40.8          42.1
-Clock slew at TT, ps (limit 60)                                 not listed    not listed    53.0          51.8
-Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359   not measured  1,539 / 449
-Hold buffers on SRAM pins                                       409           1,050         not measured  722
-Input-port ends: hold buffer delay, ps                          10,334.6      not measured  not measured  6,362.9
-Input-port ends: worst hold before the buffers, ps              -39.1         not measured  not measured  -28.6
-Routed utilization                                              51.98%        not listed    not listed    51.85%
-=============================================================== ============= ============= ============= =============
+
+Release 1.1
+  The release run of ``5c12dad``: ``SIGNOFF PASS`` at both levels (28 and 29 checks,
+  lock and ``--record`` included), 21 of 21 steps, 84 minutes. The top's ECO padded 8
+  and then 2 ends that flat timing read short, and flat timing then read none
+  (``make flat-timing`` passed, top and boundary hold +3.1 ps at FF). ``make
+  hold-sessions`` passed at both levels (partition 13,527 ends, top 15,576; no end of
+  the fast-only session more than 0.3 ps above sign-off). The top's DRC with seeds 2
+  and 3 on this layout was started beside the release run and stopped for time after
+  43 of 720 windows each, with no marker; it is not a result.
+
+  ::
+
+     SIGNOFF PASS psv_warp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS psv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     psv_top figures: setup_slack_ns=0.014636 hold_slack_ns=0.008895 power_mw=335.15 cell_area_um2=6034.9
+
+  ``make clock-trees`` on that run (summaries of ``build/clock_trees``)::
+
+     psv_warp core_clk at the registers, min / mean / max: SS 138.7 / 178.1 / 220.7 ps (sign-off mean 178.6),
+       TT 105.2 / 137.3 / 170.7 ps (137.6), FF 86.9 / 115.0 / 144.0 ps (115.2)
+     psv_warp clock tree: 446 cells, 129.747 um2; clock power at TT 2.793 mW of 38.374 mW
+     psv_warp hold buffers: 1539, scan 65, sram 722, partition 0, port 0, input 449, functional 303
+     psv_top core_clk at the registers, min / mean / max: SS 525.5 / 562.4 / 647.8 ps (sign-off mean 562.9),
+       TT 420.9 / 450.9 / 518.2 ps (451.3), FF 358.4 / 386.5 / 443.6 ps (386.8)
+     psv_top fabric_clk: SS 145.2 / 153.3 / 159.9 ps (153.6), TT 114.3 / 119.7 / 124.6 (119.8),
+       FF 96.8 / 100.7 / 104.8 (100.8)
+     psv_top partition pins: SS 370.8 to 393.5 ps, TT 286.7 to 322.3 ps, FF 237.4 to 286.7 ps
+     psv_top clock tree: 446 cells, 109.248 um2; clock power at TT 3.051 mW of 335.153 mW
+     psv_top hold buffers: 1357, scan 109, sram 0, partition 2, port 27, input 2, functional 1217
+     psv_top sign-off clock skew 122.6 ps, port skew 37.0 ps (limit 55.6), worst clock slew 59.3 ps at TT (limit 60)
+
+  Mean cells from the port to a register: partition 4.09 (release 1.0: 11.53), top
+  9.41 (19.56), top partition pins 8.50.
+
+=============================================================== ============= ============= ============= ============= =============
+Figure, partition, SS unless named                              Release 1.0   1p1 trial 2   1p1 trial 4   1p1, 8c585b1  Release 1.1
+=============================================================== ============= ============= ============= ============= =============
+Sign-off's mean arrival at SS / TT / FF, ps                     313.0 / 236.7 211.1 / 161.0 179.2 / 138.1 178.6 / 137.6 178.6 / 137.6
+                                                                / 194.6       / 133.4       / 115.7       / 115.2       / 115.2
+Registers, min / max at SS, ps                                  304.7 / 328.4 177.0 / 372.1 not measured  138.7 / 220.7 138.7 / 220.7
+Tree cells / area                                               676 / 172.2   850 / 182.0   not measured  446 / 129.7   446 / 129.7
+Clock power at TT, mW                                           4.306         3.705         2.793         2.793         2.793
+Level power at TT, mW                                           39.832        39.329        38.336        38.374        38.374
+Sign-off setup at SS / hold at FF, ps                           +9.6 / +3.9   +30.2 / +3.6  +34.9 / +4.2  +56.0 / +6.9  +56.0 / +6.9
+Port skew at SS, ps (limit 55.6)                                14.0          161.7         40.8          42.1          42.1
+Clock slew at TT, ps (limit 60)                                 not listed    not listed    53.0          51.8          51.8
+Hold buffers, all / input-port registers                        1,646 / 823   2,200 / 359   not measured  1,539 / 449   1,539 / 449
+Hold buffers on SRAM pins                                       409           1,050         not measured  722           722
+Input-port ends: hold buffer delay, ps                          10,334.6      not measured  not measured  6,362.9       6,362.9
+Input-port ends: worst hold before the buffers, ps              -39.1         not measured  not measured  -28.6         -28.6
+Routed utilization                                              51.98%        not listed    not listed    51.85%        51.85%
+=============================================================== ============= ============= ============= ============= =============
+
+=============================================================== ============= =============
+Figure, top, SS unless named                                    Release 1.0   Release 1.1
+=============================================================== ============= =============
+Sign-off's mean arrival, core_clk, SS / TT / FF, ps             613.2 / 462.3 562.9 / 451.3
+                                                                / 377.0       / 386.8
+Partition pins at SS, min / max, ps                             288.1 / 362.9 370.8 / 393.5
+Tree cells / area                                               624 / 158.2   446 / 109.2
+Clock power at TT, mW                                           4.011         3.051
+Level power at TT with the partitions, mW                       346.919       335.153
+Sign-off setup at SS / hold at FF, ps                           +8.6 / +8.0   +14.6 / +8.9
+Port skew at SS, core_clk, ps (limit 55.6)                      12.1          37.0
+Clock slew at TT, ps (limit 60)                                 35.6          59.3
+Hold buffers, all                                               874           1,357
+Static IR drop, VDD / VSS                                       1.24% / 1.33% 1.20% / 1.28%
+=============================================================== ============= =============

@@ -9,65 +9,88 @@ only, at 0.9 GHz at the SS corner (0.63 V, 100 C).
 
 ![psv_top layout](doc/psv_top_layout.png)
 
-The picture is the final routed top (710.2 by 498.4 um, layout of commit `3a62f4f`)
+The picture is the final routed top (710.2 by 498.4 um, release 1.1, layout of the
+release run of `5c12dad`)
 with its notch at the northeast corner, the eight partitions in rows of three, three and
 two, and the hub strip between rows 0 and 1; the top's M6 and M7 wires cross the
 partitions, and each column's scan chains run straight down to the south edge. The
-routed partition alone is in `doc/psv_warp_layout.png`.
+routed partition alone (same run) is in `doc/psv_warp_layout.png`.
 
-## Release 1.1 (in progress, not released)
+## Release 1.1
 
-Release 1.1 rebuilds both levels' clock trees to make them shorter, with the RTL,
-function, budgets and outline goals of release 1.0. **It is not released: the
-partition's new tree signs off, the top's does not.** The flow setting
-`CLOCK_PLAN=1p1` builds the trees by plan (`doc/plan.rst`, section Clock trees). The
-default is `1p0` (commit `42ad794`), so `make signoff` and `make release` build the
-signed-off release 1.0: `make signoff THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 10"` on a
-clean clone of `42ad794` with an empty `build/` gave **SIGNOFF PASS** for `psv_warp`
-(29 checks) and `psv_top` (30 checks), lock and record included, and 16 of 16 steps,
-in 68 minutes, with release 1.0's figures (partition setup +9.6 ps, hold +3.9 ps; top
-setup +8.6 ps, hold +8.0 ps, 346.92 mW). A release attempt with `1p1` as the default (commit `8c585b1`)
-passed the partition's sign-off and failed the top's, and was stopped. `make
-clock-trees` and `make input-hold-miss` measure the trees and the partition's
-input-port hold; `runs/clock_trees.rst` holds release 1.0's figures and every 1.1 trial.
+**Both levels are signed off with release 1.1's shorter clock trees.** Release 1.1
+rebuilds both levels' clock trees by plan (`doc/plan.rst`, section Clock trees), with
+the RTL, function, budgets and outline goals of release 1.0. The flow setting
+`CLOCK_PLAN` selects the trees: `1p1`, the default, builds release 1.1's, and `1p0`
+release 1.0's.
 
-| Target of release 1.1 | Release 1.0 | 1p1, best so far | Run |
+- Release commit `5c12dad`. Run: `make release THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 10
+  --record"` on a clean clone beside the project's folder, with an empty `build/`, 84
+  minutes in all (partition layout 203 s, partition sign-off 855 s, top layout 922 s,
+  top sign-off 2,879 s, own checks and hand-off about 3 minutes). Its last lines:
+
+      signoff: handoff-manifest passed in 1 s
+      signoff: failed steps: none
+      signoff: 21 passed, 0 failed
+
+  with `SIGNOFF PASS psv_warp: 28 passed` and `SIGNOFF PASS psv_top: 29 passed` in the
+  two sign-off logs (lock and record included; both modes at SS, TT and FF, decks
+  included). Every own check passed and every hand-off view was written into
+  `build/handoff/` (44 files with the manifest).
+- `.ci/run` on a clean clone of `5c12dad` with an empty HOME: 19 passed, 0 failed, about
+  8 minutes.
+- `signoff/pending` holds two rows, the targets below that three top tree designs
+  missed.
+
+| Target of release 1.1 | Release 1.0 | Release 1.1 | Met |
 |---|---|---|---|
-| Partition mean clock arrival at SS (at most 220 ps) | 313.0 ps (TT 236.7, FF 194.6) | 178.6 ps (TT 137.6, FF 115.2), met | partition of the release attempt of `8c585b1`, sign-off |
-| Partition pin arrival at SS, all eight (at most 230 ps) | 288.1 to 362.9 ps | 321.4 to 359.8 ps on the flow's extraction (top trial 5); 359 to 407 ps on sign-off's (top trial 9); missed | route and finishing stages, no sign-off |
-| Top mean `clk` arrival at SS (at most 450 ps) | 613.2 ps | 598 ps (hub registers, flow timing on sign-off's extraction, top trial 9); missed | finishing stage, no sign-off |
-| Clock power at TT, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 2.793 mW (35% lower), met; top not measured | release attempt of `8c585b1` |
-| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps, top +8.6 / +8.0 ps | partition +56.0 / +6.9 ps, met; top failed (-3.5 / -9.9 ps) | release attempt of `8c585b1` |
-| Partition input-port hold buffers (reported) | 823 buffers; 206 ends, 10,334.6 ps, worst -39.1 ps before the buffers | 449 buffers; 204 ends, 6,362.9 ps, worst -28.6 ps before them (5 ps margin, hold cells and input delay 0 kept) | release attempt of `8c585b1`, `make hold-buffers`, `make input-hold-miss` |
-| Partition routed utilization (52% within half a point) | 51.98% | 51.85%, outline unchanged | release attempt of `8c585b1` |
-| Partition port skew at SS (limit 55.6 ps) | 14.0 ps | 42.1 ps | release attempt of `8c585b1` |
+| Partition mean clock arrival at SS, from its pin (at most 220 ps) | 313.0 ps (TT 236.7, FF 194.6) | 178.6 ps (TT 137.6, FF 115.2) | yes |
+| Partition pin arrival at SS from `clk`, all eight (at most 230 ps) | 288.1 to 362.9 ps | 370.8 to 393.5 ps (TT 286.7 to 322.3, FF 237.4 to 286.7) | no, pending |
+| Top mean `clk` arrival at SS (at most 450 ps) | 613.2 ps (TT 462.3, FF 377.0) | 562.9 ps (TT 451.3, FF 386.8) | no, pending |
+| Clock power at TT, tree cells and clock nets, at least 20% lower | partition 4.306 mW, top 4.011 mW | partition 2.793 mW (-35.1%), top 3.051 mW (-23.9%) | yes |
+| Sign-off setup at SS / hold at FF, no lower | partition +9.6 / +3.9 ps, top +8.6 / +8.0 ps | partition +56.0 / +6.9 ps, top +14.6 / +8.9 ps | yes |
+| Partitions' register paths in flat timing at FF (at least +5.1 ps) | +5.1 ps | +8.1 ps (func and shift) | yes |
+| Partition input-port hold buffers (reported) | 823 buffers; 206 ends, 10,334.6 ps of them, worst -39.1 ps before them | 449 buffers; 204 ends, 6,362.9 ps, worst -28.6 ps before them; 5 ps margin, hold cells and input delay 0 kept | reported |
+| Partition routed utilization (52% within half a point) | 51.98% | 51.85%, outline unchanged | yes |
+| Static IR drop at the top (1.5% per rail) | 1.24% VDD, 1.33% VSS | 1.20% VDD, 1.28% VSS | yes |
+| SLVT, throughput, latency, channels, scan, own checks | as in release 1.0 | unchanged: 0 SLVT, 0.9393 voxel per cycle, 25 cycles, channels and scan as in 1.0, every own check passed | yes |
 
-The partition (release attempt of `8c585b1`, `SIGNOFF PASS`, 27 checks with
-`--record`; the lock check was not applicable because that clone stood outside the
-project's folder) meets every partition target. The top does not. Its sign-off in that
-run failed slack (setup -3.5 ps at SS, hold -1.8 ps at SS and -9.9 ps at FF on 69
-ends) and electrical (two hold buffer outputs at 334 ps, limit 320 ps). The causes
-found and the fixes since (`runs/clock_trees.rst`, trials 6 to 9):
-- The hub's quarters, balanced with long chains of delay buffers against a repeater's
-  long wire, stood 100 ps apart at FF. They now hang on an H along the strip.
-- The flow's own extraction read the strip's long clock wires up to 21 ps faster than
-  sign-off's. The top's routed stages now time on an extraction by the open layout tool
-  made as sign-off makes it.
-- Global routes read the strip's runs up to 155 ps slower than they routed. The quarters
-  are now balanced on the extracted wires only.
+Figures are from the release run of `5c12dad` (sign-off, `make clock-trees`,
+`make input-hold-miss`, `make flat-timing` and the hand-off tables of that run), and
+release 1.0's from its release run of `3a62f4f`. `runs/clock_trees.rst` holds every
+figure by level and corner, the trials that led here and the causes of each miss.
 
-On these fixes the top (trial 9) still misses setup by 44 ps, on 24 column sums behind
-`u_warp7`, whose pin carries six balance stages outside the common clock path.
+Closed in release 1.1:
+- both levels' new trees: the partition's regional tree with clock gates that drive
+  their own flops (446 tree cells, 129.7 um2, against 676 and 172.2), and the top's
+  trunk, column taps and H-tree hub (446 cells, 109.2 um2, against 624 and 158.2);
+- the top's ECO under `1p1`: registers clocked later to +15 ps of setup, hold repair
+  that keeps that setup, short-branch padding, and hold padding of the ends that the
+  layout tool's flat timing reads short (plan, section Clock trees);
+- the partition's and the top's hold compared in a fast-only session (`make
+  hold-sessions`): both levels pass, no end more than 0.3 ps above sign-off;
+- the review items C1 to C8 (`doc/design_review.rst`), each with the run that covers it.
 
 Open:
-- the top's `1p1` closure and sign-off, and with it the release commit, `make release`
-  of 1.1, the top's DRC seeds and the integration notes;
-- the pin and top-mean targets, which three top tree designs missed (first tree,
-  second tree, H-tree hub): `u_warp6`'s pin is 712 um of wire from `clk`, and the hub
-  follows the latest pin plus the partition's 179 ps (`signoff/pending`);
-- the review items C1 to C8 (`doc/design_review.rst`), each with what covers it.
+- the pin and top-mean targets (`signoff/pending`): `u_warp6`'s pin is 712 um of wire
+  from `clk`, and the hub's registers follow the latest pin plus the partition's own
+  179 ps;
+- the top's DRC with seeds 2 and 3 on release 1.1's final layout was started and
+  stopped unfinished for time (43 of 720 windows each, no marker); each draw checks a
+  fifth of the windows, so four fifths of release 1.1's top are not DRC-checked;
+- the top's synthesis margin stays (review item C3): a trial without it closed slack
+  at sign-off (setup +21.8 ps) but read hold +5.9 ps at FF;
+- the hand-off SDC files read the top's output hold at FF at -2.1 ps, where sign-off
+  reads +28.9 ps: a number cannot carry the reconvergence credit
+  (`doc/integration.rst`);
+- the top's worst clock slew at TT is 59.3 ps against the limit of 60 ps, and its
+  clock skew 122.6 ps (port skew 37.0 ps, limit 55.6 ps);
+- the partition's hold at FF (+6.9 ps) is above release 1.0's +3.9 ps but close to the
+  4 to 6 ps by which flat timing can read a block lower; flat timing of the final top
+  read its register paths at +8.1 ps;
+- the SRAM model is typical-only, so every SRAM-dependent figure is an estimate.
 
-## Status
+## Release 1.0 status
 
 **Both levels are signed off on the final layout.** `make release` on a clean clone of
 commit `3a62f4f` (tag `v1.0`) rebuilt both levels from RTL to GDS, gave **SIGNOFF PASS**
@@ -155,7 +178,7 @@ simulation and equivalence, and the open tools (OpenROAD, OpenSTA, Yosys, Verila
 | `make hold-buffers` | hold buffers of a layout by class (`HOLD_BUFFERS_DB`) |
 | `make hold-sessions` | fast-corner hold of each routed level read with the fast corner alone and with both corners loaded, against sign-off's reading; fails where the fast-only reading is above sign-off's by more than `HOLD_SESSIONS_TOLERANCE` |
 | `make clock-trees` | each level's clock arrivals, stages, tree cells, clock power, skew and hold buffers by class (`CLOCK_TREES_BUILD`, `CLOCK_TREES_LEVELS`) |
-| `make CLOCK_PLAN=1p1 ...` | any layout target with release 1.1's planned clock trees (in progress; the top's routed stages then also run the open layout tool, `OPEN_ROAD`, for extraction) |
+| `make CLOCK_PLAN=1p0 ...` | any layout target with release 1.0's clock trees; the default `1p1` builds release 1.1's, whose top routed stages also run the open layout tool (`OPEN_ROAD`) for extraction |
 | `make input-hold-miss` | hold at FF at the partition's input-port registers with and without their hold buffers' delay, on sign-off's FF wires (`INPUT_HOLD_DB`, `INPUT_HOLD_SPEF`); `make test-input-hold-miss` shows a missing SPEF stop it |
 | `make psv_warp-views` | the partition from synthesis to its routed GDS and views |
 | `make psv_top-place` | the top from synthesis to placement |
