@@ -529,8 +529,16 @@ Release 1.1
   (``make flat-timing`` passed, top and boundary hold +3.1 ps at FF). ``make
   hold-sessions`` passed at both levels (partition 13,527 ends, top 15,576; no end of
   the fast-only session more than 0.3 ps above sign-off). The top's DRC with seeds 2
-  and 3 on this layout was started beside the release run and stopped for time after
-  43 of 720 windows each, with no marker; it is not a result.
+  and 3 on this layout, started beside the release run at ``-j 3``, was stopped for
+  time after 43 of 720 windows each. Seed 2 was run again after the release run on
+  the same GDS (``signoff run signoff/psv_top.toml --only drc --seed 2 -j 12``) and
+  passed:
+
+  ::
+
+     PASS  drc          3 of 3 items passed, 2013 s
+             note: the deck ran on 720 of the die's 3600 windows; --seed draws others
+             note: 229673 markers lie in 16 rules that stock blocks break too, and are not judged
 
   ::
 

@@ -37,8 +37,10 @@ release 1.0's.
   two sign-off logs (lock and record included; both modes at SS, TT and FF, decks
   included). Every own check passed and every hand-off view was written into
   `build/handoff/` (44 files with the manifest).
-- `.ci/run` on a clean clone of `5c12dad` with an empty HOME: 19 passed, 0 failed, about
-  8 minutes.
+- `.ci/run` on a clean clone with an empty HOME: 19 passed, 0 failed, on `5c12dad`
+  (about 8 minutes) and on `ab4ef21` (15 minutes beside a DRC run).
+- The top's DRC with seed 2 on the final layout of that run passed (720 of 3,600
+  windows, no marker beyond the stock rules).
 - `signoff/pending` holds two rows, the targets below that three top tree designs
   missed.
 
@@ -75,9 +77,10 @@ Open:
 - the pin and top-mean targets (`signoff/pending`): `u_warp6`'s pin is 712 um of wire
   from `clk`, and the hub's registers follow the latest pin plus the partition's own
   179 ps;
-- the top's DRC with seeds 2 and 3 on release 1.1's final layout was started and
-  stopped unfinished for time (43 of 720 windows each, no marker); each draw checks a
-  fifth of the windows, so four fifths of release 1.1's top are not DRC-checked;
+- the top's DRC with seed 3 on release 1.1's final layout: seed 2 passed there
+  (`signoff run signoff/psv_top.toml --only drc --seed 2 -j 12`, 2,013 s, 720 of 3,600
+  windows, no marker beyond the 16 stock rules), and with the release run's own draw
+  two fifths of the top are DRC-checked at most;
 - the top's synthesis margin stays (review item C3): a trial without it closed slack
   at sign-off (setup +21.8 ps) but read hold +5.9 ps at FF;
 - the hand-off SDC files read the top's output hold at FF at -2.1 ps, where sign-off
