@@ -540,6 +540,14 @@ Release 1.1
              note: the deck ran on 720 of the die's 3600 windows; --seed draws others
              note: 229673 markers lie in 16 rules that stock blocks break too, and are not judged
 
+  Seed 3 on the same GDS after it (``-j 14``) passed too:
+
+  ::
+
+     PASS  drc          3 of 3 items passed, 1928 s
+             note: the deck ran on 720 of the die's 3600 windows; --seed draws others
+             note: 229493 markers lie in 17 rules that stock blocks break too, and are not judged
+
   ::
 
      SIGNOFF PASS psv_warp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

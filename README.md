@@ -39,8 +39,9 @@ release 1.0's.
   `build/handoff/` (44 files with the manifest).
 - `.ci/run` on a clean clone with an empty HOME: 19 passed, 0 failed, on `5c12dad`
   (about 8 minutes) and on `ab4ef21` (15 minutes beside a DRC run).
-- The top's DRC with seed 2 on the final layout of that run passed (720 of 3,600
-  windows, no marker beyond the stock rules).
+- The top's DRC with seeds 2 and 3 on the final layout of that run passed
+  (`signoff run signoff/psv_top.toml --only drc --seed N`; 720 of 3,600 windows each,
+  2,013 s at `-j 12` and 1,928 s at `-j 14`, no marker beyond the stock rules).
 - `signoff/pending` holds two rows, the targets below that three top tree designs
   missed.
 
@@ -77,10 +78,9 @@ Open:
 - the pin and top-mean targets (`signoff/pending`): `u_warp6`'s pin is 712 um of wire
   from `clk`, and the hub's registers follow the latest pin plus the partition's own
   179 ps;
-- the top's DRC with seed 3 on release 1.1's final layout: seed 2 passed there
-  (`signoff run signoff/psv_top.toml --only drc --seed 2 -j 12`, 2,013 s, 720 of 3,600
-  windows, no marker beyond the 16 stock rules), and with the release run's own draw
-  two fifths of the top are DRC-checked at most;
+- each DRC draw checks a fifth of the top's windows: the release run's own draw and
+  seeds 2 and 3 on its final layout leave at least two fifths of release 1.1's top
+  unchecked;
 - the top's synthesis margin stays (review item C3): a trial without it closed slack
   at sign-off (setup +21.8 ps) but read hold +5.9 ps at FF;
 - the hand-off SDC files read the top's output hold at FF at -2.1 ps, where sign-off
