@@ -18,6 +18,18 @@ ifeq ($(filter 1p0 1p1,$(CLOCK_PLAN)),)
 $(error CLOCK_PLAN must be 1p0 or 1p1, not '$(CLOCK_PLAN)')
 endif
 
+# Base layers: 1p1 (release 1.1, the default) has no spare cells; 1p2 adds
+# release 1.2's spare cells and layout fixes on the 1p1 clock plan
+BASE_PLAN ?= 1p1
+ifeq ($(filter 1p1 1p2,$(BASE_PLAN)),)
+$(error BASE_PLAN must be 1p1 or 1p2, not '$(BASE_PLAN)')
+endif
+ifeq ($(BASE_PLAN)-$(CLOCK_PLAN),1p2-1p0)
+$(error BASE_PLAN 1p2 needs CLOCK_PLAN 1p1)
+endif
+# The stamp text of the layout setting: release 1.1's stays as it was
+LAYOUT_PLAN_TEXT := $(CLOCK_PLAN)$(if $(filter 1p2,$(BASE_PLAN)), base $(BASE_PLAN))
+
 # The open timer, which stands in for the layout tool's slew reading (scripts/slew_drivers.tcl)
 OPEN_STA ?= sta
 OPEN_ROAD ?= openroad

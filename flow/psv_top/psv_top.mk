@@ -15,7 +15,7 @@ PSV_WARP_LIBS ?= $(wildcard $(PSV_WARP_READY)/psv_warp_SS.lib)
 PSV_TOP_NETLIST ?= build/psv_top/synth/psv_top.v
 PSV_TOP_SDC ?= constraints/psv_top_func.sdc
 
-psv_top_env = PSV_TOP_BUILD=$(PSV_TOP_BUILD) PSV_TOP_THREADS=$(THREADS) CLOCK_PLAN=$(CLOCK_PLAN) \
+psv_top_env = PSV_TOP_BUILD=$(PSV_TOP_BUILD) PSV_TOP_THREADS=$(THREADS) CLOCK_PLAN=$(CLOCK_PLAN) BASE_PLAN=$(BASE_PLAN) \
   PSV_TOP_NETLIST=$(PSV_TOP_NETLIST) PSV_WARP_LEF=$(PSV_WARP_LEF) PSV_WARP_LIBS="$(PSV_WARP_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
   LIB_FILES="$(LIB_FILES_SS)" TAP_CELL="$(TAP_CELL)" PSV_TOP_SDC=$(PSV_TOP_SDC) DONT_USE="$(DONT_USE)" OPEN_ROAD=$(OPEN_ROAD)
@@ -54,7 +54,7 @@ psv_top-power-sources: $(PSV_TOP_BUILD)/2_pdn.odb
 	python3 scripts/power_sources.py --sources $(PSV_TOP_BUILD)/reports/power_sources.toml --config signoff/psv_top.toml
 
 $(PSV_TOP_BUILD)/3_place.odb: $(PSV_TOP_SCRIPTS)/place.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SCRIPTS)/scan.tcl flow/common/scan_stitch.tcl \
-  $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
+  flow/common/spares.tcl $(PSV_TOP_BUILD)/clock_plan.sha $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
 	$(call psv_top_stage,place,3_place)
 
 psv_top-clean:
@@ -121,7 +121,7 @@ psv_top-gds: $(PSV_TOP_BUILD)/final.gds
 
 # The clock plan is a setting, so its stamp changes only with its value
 $(PSV_TOP_BUILD)/clock_plan.sha: FORCE
-	@$(STAMP) $@ --text "$(CLOCK_PLAN)"
+	@$(STAMP) $@ --text "$(LAYOUT_PLAN_TEXT)"
 
 $(PSV_TOP_BUILD)/4_cts.odb: $(PSV_TOP_SCRIPTS)/clock.tcl $(PSV_TOP_SCRIPTS)/clock_tree.tcl flow/common/clock_tree.tcl \
   $(PSV_TOP_SCRIPTS)/clock_balance.tcl \

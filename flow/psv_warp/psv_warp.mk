@@ -7,7 +7,7 @@ PSV_WARP_NETLIST ?= build/psv_warp/synth/psv_warp.v
 PSV_WARP_SDC ?= constraints/psv_warp_func.sdc
 PSV_WARP_THREADS := 8
 
-psv_warp_env = BUILD_DIR=$(PSV_WARP_BUILD) THREADS=$(PSV_WARP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PLAN=$(CLOCK_PLAN) \
+psv_warp_env = BUILD_DIR=$(PSV_WARP_BUILD) THREADS=$(PSV_WARP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PLAN=$(CLOCK_PLAN) BASE_PLAN=$(BASE_PLAN) \
   NETLIST=$(PSV_WARP_NETLIST) SDC=$(PSV_WARP_SDC) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES_SS)" \
   DONT_USE="$(DONT_USE)" TAP_CELL=$(TAP_CELL) OPEN_STA=$(OPEN_STA)
 
@@ -31,7 +31,7 @@ PSV_WARP_COMMON := $(PSV_WARP_SCRIPTS)/settings.tcl $(PSV_WARP_SCRIPTS)/setup.tc
 
 # The clock plan is a setting, so its stamp changes only with its value
 $(PSV_WARP_BUILD)/clock_plan.sha: FORCE
-	@$(STAMP) $@ --text "$(CLOCK_PLAN)"
+	@$(STAMP) $@ --text "$(LAYOUT_PLAN_TEXT)"
 
 .PHONY: psv_warp-floorplan psv_warp-place psv_warp-check-floorplan test-check-floorplan psv_warp-clean
 
@@ -42,7 +42,7 @@ $(PSV_WARP_BUILD)/floorplan.odb: $(PSV_WARP_SCRIPTS)/floorplan.tcl $(PSV_WARP_SC
   flow/common/scan_swap.tcl $(PSV_WARP_COMMON) $(PSV_WARP_NETLIST) $(PSV_WARP_SDC)
 	$(call psv_warp_stage,floorplan)
 
-$(PSV_WARP_BUILD)/place.odb: $(PSV_WARP_SCRIPTS)/place.tcl flow/common/scan_stitch.tcl \
+$(PSV_WARP_BUILD)/place.odb: $(PSV_WARP_SCRIPTS)/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
   $(PSV_WARP_COMMON) $(PSV_WARP_BUILD)/floorplan.odb
 	$(call psv_warp_stage,place)
 
