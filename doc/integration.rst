@@ -9,68 +9,14 @@ The ports, registers and stream rules are in the interface document (Modena-PSV
 interface), and the sizes and budgets behind them in the specification (Modena-PSV
 specification).
 
-Every figure in these notes comes from the hand-off tables in ``build/handoff/`` that a
-clean ``make release`` wrote: those of section Release 1.1 from release 1.1's run (commit
-``5c12dad``), and the others from release 1.0's (tag ``v1.0``, commit ``3a62f4f``). The
-tables quoted here were read from a repeat of that run on a clean clone of commit
-``bee3e9a``, which changes only documents and run records: its sign-off figures were
-the same as the release run's, and its top DEF and GDS were byte-equal to it (SHA-256
-``b909723e...`` and ``1676de53...``). Each section names the table to read.
-
-Release 1.1
------------
-
-Release 1.1 (commit ``5c12dad``) changes the clock trees of both levels and nothing
-of the RTL, the ports, the outline, the bump plan or the budgets. The section below
-gives the figures that changed, from the hand-off tables of the clean ``make
-release`` of ``5c12dad``. The later sections keep release 1.0's figures where this one
-gives no new ones; the views, tables and checks that they describe are the same.
-
-What changed for you:
-
-- The insertion delay to balance at ``clk`` is shorter. The mean arrival at the
-  top's registers (``clock_arrival.csv``), and so the reference of every ``clk`` port
-  budget, moved as follows. The ``hclk`` tree is rebuilt too.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Corner
-       - ``clk`` mean, 1.0 / 1.1
-       - ``hclk`` mean, 1.0 / 1.1
-       - Partition ``clk`` mean (its own pin), 1.0 / 1.1
-     * - SS
-       - 613.2 / 562.9 ps
-       - 191.3 / 153.6 ps
-       - 313.0 / 178.6 ps
-     * - TT
-       - 462.3 / 451.3 ps
-       - 145.0 / 119.8 ps
-       - 236.7 / 137.6 ps
-     * - FF
-       - 377.0 / 386.8 ps
-       - 119.5 / 100.8 ps
-       - 194.6 / 115.2 ps
-
-  At FF the top's mean is 9.8 ps later than in release 1.0: more of the new tree's
-  delay lies in long repeated wires on M6 and M7, whose delay falls less from SS to FF
-  than a cell's (traced at the hub's quarters, run record of the clock trees).
-- The budgets themselves are unchanged. The hand-off SDC files give every delay as a
-  number counted from the clock edge at the port, with the new reference registers'
-  arrivals in their headers, so read the release 1.1 files, not release 1.0's.
-- The partition pins are clocked at 370.8 to 393.5 ps at SS from ``clk`` (release 1.0:
-  288.1 to 362.9 ps), because the partition's own tree is shorter (178.6 ps against
-  313.0 ps) and its registers stand where they did relative to the hub's.
-- Power on the workload at TT with the partitions is 335.2 mW (release 1.0: 346.9 mW);
-  each rail carries 478.8 mA and drops 1.20% on VDD and 1.28% on VSS at the top
-  (``power.csv``), against 1.24% and 1.33%.
-- The hand-off SDC files read the top's output hold at FF in ``func`` and ``shift`` at
-  -2.1 ps, where sign-off reads +28.9 ps: a number cannot carry the reconvergence
-  credit between the reference register and the register behind the output
-  (``sdc_timing.csv``). In release 1.0 every reading was positive. Judge output hold
-  at the top with propagated clocks, or add the credit.
-- The final top has 45,088 cells with taps (39.9% RVT, 60.1% LVT by count, no SLVT;
-  ``vt_mix.txt``), and each level's clock tree 446 cells.
+Every figure in these notes is release 1.1's. Each comes from the hand-off tables in
+``build/handoff/`` that ``make release`` wrote on a clean clone of commit ``5c12dad``
+(the release run, ``SIGNOFF PASS`` at both levels), and each section names the table to
+read. The one exception is the reconvergence credit of the outputs and the readings in
+``sdc_timing.csv`` that go with it. The release run's own SDC files carry no credit, so
+those figures come from the SDC files and tables written again with the credit by ``make
+handoff-sdc handoff-tables`` from that run's final databases, sign-off parasitics and
+sign-off reports. Every other table of that rewrite gives the release run's figures.
 
 Views
 -----
@@ -192,10 +138,10 @@ rail has as many feed points there as in the sign-off configuration.
 
 ``power.csv`` gives each rail's bumps, feed points, current and worst drop. VDD has
 210 bumps with 2,110 feed points and VSS 180 bumps with 1,904. Each rail carries
-495.6 mA at 0.7 V, for 346.9 mW on the workload at TT with the partitions, and the
-drop is 1.24% on VDD (worst in ``u_warp3``) and 1.33% on VSS (worst in ``u_warp7``),
-besides the partition's own 0.29%: 1.62% in all on the worse rail, against the 2.5%
-limit. The top's VSS drop has 0.17 points in hand against its 1.5% share, so keep to
+478.8 mA at 0.7 V, for 335.2 mW on the workload at TT with the partitions. The drop is
+1.20% on VDD (worst in ``u_warp3``) and 1.28% on VSS (worst in ``u_warp7``), and the
+partition adds its own 0.27%, so the worse rail drops 1.55% in all against the 2.5%
+limit. The top's VSS drop has 0.22 points in hand against its 1.5% share, so keep to
 the bump plan.
 
 Clocks and port budgets
@@ -233,17 +179,21 @@ budgets hold when your clock reaches the registers outside the block at that tim
      - ``hclk`` mean
      - Partition ``clk`` mean (its own pin)
    * - SS
-     - 613.2 ps
-     - 191.3 ps
-     - 313.0 ps
+     - 562.9 ps
+     - 153.6 ps
+     - 178.6 ps
    * - TT
-     - 462.3 ps
-     - 145.0 ps
-     - 236.7 ps
+     - 451.3 ps
+     - 119.8 ps
+     - 137.6 ps
    * - FF
-     - 377.0 ps
-     - 119.5 ps
-     - 194.6 ps
+     - 386.8 ps
+     - 100.8 ps
+     - 115.2 ps
+
+The partition pins are clocked at 370.8 to 393.5 ps at SS from ``clk`` (237.4 to
+286.7 ps at FF), so that with the partition's own 178.6 ps behind each pin its
+registers are clocked with the hub's.
 
 The hand-off SDC files need neither the sign-off installation nor its helper. Sign-off
 times each budget against one register whose arrival is nearest the mean at every
@@ -258,14 +208,136 @@ so a session in other units warns when it reads them.
 
 The release run checks each file for left-over Tcl and the sign-off helper, reads it
 back in a fresh session on the hand-off netlist, and compares what was read with the
-file. Note that a number cannot carry the clock reconvergence credit that sign-off
-gives between the reference register and the register behind an output. Output paths
-therefore read tighter in these files than at sign-off. ``sdc_timing.csv`` gives the
-worst port slack of each file with both readings. Every reading is positive. In
-``func`` the top's outputs read +4.2 ps for setup at SS and +2.8 ps for hold at FF,
-where sign-off had +32.2 ps and +35.5 ps, and the partition's outputs +36.2 ps and
-+7.9 ps, where sign-off had +51.7 ps and +13.2 ps. Inputs read the same in both, to
-0.1 ps.
+file. It then times every port with the file and fails where a reading is looser than
+sign-off's, or below zero where sign-off's is positive. ``sdc_timing.csv`` gives the
+worst slack of each file and of each output group, with and without the credit below,
+beside sign-off's reading. Inputs read the same as at sign-off, to 0.1 ps, and carry no
+credit.
+
+Reconvergence credit of the outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each output against the reference register's clock pin. Where that
+register's clock path and the launching register's share wires and cells, the timer
+takes back the pessimism of counting the shared part late for one and early for the
+other (clock reconvergence pessimism removal). A number in an SDC file can't follow the
+launching register, so without a credit the files read outputs tighter than sign-off.
+In the release run's own files the top's output hold at FF read -2.1 ps (voxel link),
+where sign-off reads +28.9 ps.
+
+Each output group therefore carries the credit that holds for every register behind
+it. For each register whose output reaches a port of the group (for a port that a
+partition drives, the partition's clock pin), the session that writes the files follows
+the clock path back to the last pin that it shares with the reference register's path,
+and takes the late arrival there less the early arrival. The group's credit is the
+least of these at that corner, rounded down to 0.1 ps. Every ``-min`` output delay of the
+group is raised by the credit and every ``-max`` output delay lowered by it, which moves
+the reference's late arrival (hold) and early arrival (setup) each toward the other by
+the credit. The header of each file gives each group's credit, its ports and the pin
+that the credit is taken at. ``func`` and ``shift`` have the same credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's output group
+     - Ports
+     - Clock
+     - Last shared pin
+     - Credit at SS / TT / FF
+   * - Feature streams
+     - ``feat*_ready``
+     - ``clk``
+     - ``clock_trunk14153/Y``
+     - 5.0 / 3.3 / 2.5 ps
+   * - Voxel link
+     - ``vox_valid``, ``vox_data``
+     - ``clk``
+     - ``clock_hub14150/Y``
+     - 32.9 / 26.4 / 22.7 ps
+   * - AHB-Lite
+     - ``hrdata``, ``hreadyout``, ``hresp``, ``hirq``
+     - ``hclk``
+     - ``clock_branch14155/Y``
+     - 16.6 / 12.8 / 10.6 ps
+   * - Scan, chains 0 to 214
+     - ``scan_out``
+     - ``clk``
+     - ``clock_trunk14153/Y``
+     - 5.0 / 3.3 / 2.5 ps
+   * - Scan, chain 215
+     - ``scan_out[215]``
+     - ``hclk``
+     - ``clock_branch14155/Y``
+     - 16.6 / 12.8 / 10.6 ps
+
+The feature ready outputs and 192 of the scan chains come from the partitions, whose
+clock pins leave the trunk before the hub, so those groups share little of the
+reference's path. The partition's own files carry these credits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition's output group
+     - Ports
+     - Credit at SS / TT / FF
+   * - Configuration bus
+     - ``cfg_rdata``
+     - 4.8 / 13.2 / 11.2 ps
+   * - Feature stream
+     - ``feat_ready``
+     - 16.0 / 3.2 / 2.4 ps
+   * - Results and status
+     - ``res_valid``, ``res_data``, ``sts_*``
+     - 4.8 / 3.2 / 2.4 ps
+   * - Scan
+     - ``scan_out``
+     - 4.8 / 3.2 / 2.4 ps
+
+The partition's reference register at SS stands on another branch than at TT and FF,
+so the shared pin and the credits differ by corner. With the credits the worst output
+readings of the ``func`` files are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Output setup without credit / with / sign-off
+     - Output hold without credit / with / sign-off
+   * - ``psv_top_func_SS.sdc``
+     - +10.5 / +43.4 / +49.9 ps
+     - +33.8 / +66.7 / +79.3 ps
+   * - ``psv_top_func_TT.sdc``
+     - +162.6 / +165.9 / +166.0 ps
+     - +11.3 / +37.7 / +56.8 ps
+   * - ``psv_top_func_FF.sdc``
+     - +234.9 / +237.4 / +237.5 ps
+     - -2.1 / +20.6 / +28.9 ps
+   * - ``psv_warp_func_SS.sdc``
+     - +60.2 / +65.0 / +69.4 ps
+     - +59.0 / +63.8 / +63.9 ps
+   * - ``psv_warp_func_TT.sdc``
+     - +119.7 / +122.9 / +122.9 ps
+     - +34.8 / +38.0 / +38.0 ps
+   * - ``psv_warp_func_FF.sdc``
+     - +151.2 / +153.6 / +153.6 ps
+     - +20.0 / +22.4 / +22.4 ps
+
+The ``shift`` files read the same hold, and setup of at least 7,202 ps at the top and
+2,282 ps in the partition. Every reading is positive. The widest remaining gap is the
+voxel link at SS, 26.9 ps tighter than sign-off, because some of its registers leave
+the reference's path at the hub.
+
+No register outside the block stands on the block's clock wires, so the credit is the
+claim that your register that captures an output varies with the block's clock path up
+to the group's shared pin. Sign-off made the same claim when it timed the outputs
+against the reference register. You keep it true when you clock those registers from
+the source that drives ``clk`` (or ``hclk``), balance them to the mean arrival of
+``clock_arrival.csv`` and count every variation of your own tree as your own
+uncertainty. If a group's capture clock comes from another source, or from a tree
+whose delay does not track the block's, the credit is not yours to take. Read
+``uncredited_slack_ps`` for that group instead, or time the outputs with propagated
+clocks against sign-off's constraints. Without the credit the voxel link's hold at FF
+reads -2.1 ps.
 
 Resets
 ------
@@ -300,10 +372,11 @@ and area by threshold voltage and by class, from the final netlists, with taps a
 from the final DEFs and areas from the kit's LEF. Flops are the cells with a clock pin
 other than clock gates. The clock tree is every cell that the clock ports reach through
 buffers, inverters and clock gates, which at the top includes the partitions' clock
-delay buffers. Hold buffers are the instances named ``hold`` and a number. The top's own
-42,327 cells are 41.4% RVT and 58.6% LVT by count (30.7% and 69.3% of their area), and
-the partition's 34,396 cells 47.2% and 52.8% (34.6% and 65.4%). The flops are LVT in
-both levels but for five of the top's. The SLVT row reads 0 in both levels. ``slvt.txt`` gives
+delay buffers. Each level's tree has 446 cells. Hold buffers are the instances named
+``hold`` and a number. The top's 45,088 cells (taps included, fill and decap not) are
+39.9% RVT and 60.1% LVT by count (29.8% and 70.2% of their area), and the partition's
+34,188 cells 49.5% and 50.5% (36.4% and 63.6%). The flops are LVT in both levels but
+for seven of the top's. The SLVT row reads 0 in both levels. ``slvt.txt`` gives
 the SLVT count of every netlist, DEF, GDS, abstract and Liberty of both levels, and the
 run fails on any.
 
@@ -332,17 +405,65 @@ therefore an estimate:
 Because the kit has no SRAM layout, the SRAM cells in the GDS are empty, and nothing
 inside their footprints has been checked for design rules or connectivity.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 (commit ``5c12dad``) rebuilds the clock trees of both levels and changes
+nothing of the RTL, the ports, the outline, the bump plan or the budgets. If you
+integrated release 1.0, the following moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``clk`` mean arrival, SS / TT / FF
+     - 613.2 / 462.3 / 377.0 ps
+     - 562.9 / 451.3 / 386.8 ps
+   * - ``hclk`` mean arrival, SS / TT / FF
+     - 191.3 / 145.0 / 119.5 ps
+     - 153.6 / 119.8 / 100.8 ps
+   * - Partition ``clk`` mean from its pin, SS / TT / FF
+     - 313.0 / 236.7 / 194.6 ps
+     - 178.6 / 137.6 / 115.2 ps
+   * - Partition pins from ``clk`` at SS
+     - 288.1 to 362.9 ps
+     - 370.8 to 393.5 ps
+   * - Power at TT on the workload
+     - 346.9 mW
+     - 335.2 mW
+   * - Drop at the top, VDD / VSS
+     - 1.24% / 1.33%
+     - 1.20% / 1.28%
+   * - Top's cells with taps
+     - 42,327
+     - 45,088
+
+The budgets themselves are unchanged, but the hand-off SDC files give every delay as
+a number counted from the clock edge at the port, so read release 1.1's files, not
+release 1.0's. At FF the top's mean arrival is 9.8 ps later than in release 1.0,
+because more of the new tree's delay lies in long repeated wires on M6 and M7, whose
+delay falls less from SS to FF than a cell's (run record of the clock trees). The
+partition's pins are clocked later although its own tree is shorter, because its
+registers stand where they did relative to the hub's.
+
 What is open
 ------------
 
-- The hand-off SDC files lose the reconvergence credit on output paths, so outputs
-  read up to 43 ps tighter in them than at sign-off (top, ``func`` at TT); every
-  reading is still positive, as given under Clocks and port budgets.
-- The partition's own hold slack at FF is +3.9 ps, less than the 4 to 6 ps by which
-  flat timing has been seen to read a block's hold lower than the block alone. In this
-  design the project's flat timing of the final top read the partitions' register
-  paths at +5.1 ps for hold at FF, in both modes.
-- Flat timing of the final top reads 27 port-path hold ends at FF below zero (worst
-  -3.2 ps): that session counts port delays from the clock edge, without the reference
-  register's arrival; sign-off, which counts from it, reads the top's port hold at FF
-  positive.
+- The hand-off SDC files read outputs up to 26.9 ps tighter than sign-off (voxel link
+  at SS), because each group carries its least credit. The credit rests on the
+  assumption given under Reconvergence credit of the outputs, and without it the voxel
+  link's hold at FF reads -2.1 ps.
+- The partition's own hold slack at FF is +6.9 ps, only a little more than the 4 to
+  6 ps by which flat timing has been seen to read a block's hold lower than the block
+  alone. Flat timing of the final top read the partitions' register paths at +8.1 ps
+  for hold at FF, in both modes.
+- Flat timing of the final top reads 3 port-path hold ends at FF below zero on ``clk``
+  (worst -0.8 ps, ``feat7_data[0]`` into ``u_warp7``), in both modes. That session counts
+  port delays from the clock edge, without the reference register's arrival. Sign-off,
+  which counts from it, reads the top's port hold at FF positive (inputs +10.3 ps,
+  outputs +28.9 ps).
+- The mean ``clk`` arrival at the top's registers is 562.9 ps at SS, above release
+  1.1's goal of 450 ps. A later release that shortens it moves the reference of every
+  ``clk`` port budget, so read the arrivals of the release that you integrate.

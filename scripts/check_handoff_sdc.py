@@ -21,6 +21,7 @@ QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_
            "get_libs", "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
 HELPERS = ("at_mean_arrival", "mean_clock_arrival", "-reference_pin", "/opt/signoff")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?([eE][-+]?\d+)?$")
+CREDIT = re.compile(r"^# output group (\S+) on (\S+) \(([^)]*)\): .*credit (\S+) ps")
 
 
 def statements(text):
@@ -87,6 +88,16 @@ def check_text(path):
             problems.append(f"{where}: holds {found}")
         if words[0] in ("set_input_delay", "set_output_delay") and not NUMBER.match(words[1]):
             problems.append(f"{where}: the delay {words[1]} is no number")
+    # Outputs need the reconvergence credit of their groups in the header
+    credits = [CREDIT.match(line) for line in text.splitlines()]
+    credits = [match for match in credits if match]
+    outputs = any(statement.split()[0] == "set_output_delay" for _, statement in statements(text))
+    if outputs and not credits:
+        problems.append(f"{path}: gives no reconvergence credit for its output groups")
+    for match in credits:
+        if not NUMBER.match(match.group(4)) or float(match.group(4)) < 0:
+            problems.append(f"{path}: output group {match.group(1)} has the credit {match.group(4)}")
+
     if count == 0:
         problems.append(f"{path}: no constraints")
     elif not any(statement.split()[0] == "set_units" for _, statement in statements(text)):

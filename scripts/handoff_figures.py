@@ -115,25 +115,39 @@ def power(args, reports, failures):
 
 
 def sdc_timing(args, failures):
-    """Port slacks of each resolved SDC beside those of the sign-off constraints."""
+    """Port slacks of each resolved SDC beside those of the sign-off constraints, with and without the credit."""
     rows = []
     for path in sorted(args.readback_logs):
         with open(path) as handle:
             text = handle.read()
         name = os.path.basename(path).replace(".sdc.readback.log", ".sdc")
-        for item, resolved, original in re.findall(
-                r"^readback: (\w+) slack (-?[\d.]+) ps, (-?[\d.]+) ps with the sign-off", text, re.M):
-            rows.append([name, item, resolved, original, f"{float(resolved) - float(original):.1f}"])
+        for item, resolved, original, uncredited in re.findall(
+                r"^readback: (\w+) slack (-?[\d.]+) ps, (-?[\d.]+) ps with the sign-off constraints, "
+                r"(-?[\d.]+) ps without the credit$", text, re.M):
+            rows.append([name, item, "all", "", "", uncredited, resolved, original,
+                         f"{float(resolved) - float(original):.1f}"])
+        for item, group, clock, resolved, credit, uncredited, original in re.findall(
+                r"^readback: (\w+) of (\S+) on (\S+) slack (-?[\d.]+) ps, credit ([\d.]+) ps, (-?[\d.]+) ps without it, "
+                r"(-?[\d.]+) ps with the sign-off constraints$", text, re.M):
+            rows.append([name, item, group, clock, credit, uncredited, resolved, original,
+                         f"{float(resolved) - float(original):.1f}"])
         if f"PASS readback:" not in text:
             failures.append(f"{path} has no passing read-back")
     with open(os.path.join(args.out, "sdc_timing.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["sdc", "ports", "slack_ps", "signoff_slack_ps", "difference_ps"])
+        writer.writerow(["sdc", "ports", "group", "clock", "credit_ps", "uncredited_slack_ps", "slack_ps",
+                         "signoff_slack_ps", "difference_ps"])
         writer.writerows(rows)
-    if rows:
-        worst = min(rows, key=lambda row: float(row[2]))
-        print(f"handoff_figures: resolved SDC, worst port slack {worst[2]} ps ({worst[1]} in {worst[0]}), "
-              f"{worst[3]} ps with the sign-off constraints")
+    for name in sorted({row[0] for row in rows}):
+        items = [row for row in rows if row[0] == name and row[2] == "all"]
+        after = min(items, key=lambda row: float(row[6]))
+        before = min(items, key=lambda row: float(row[5]))
+        signoff = min(items, key=lambda row: float(row[7]))
+        print(f"handoff_figures: {name}: worst port slack {after[6]} ps ({after[1]}), {before[5]} ps ({before[1]}) "
+              f"without the credit, {signoff[7]} ps ({signoff[1]}) with the sign-off constraints")
+    for row in rows:
+        if float(row[6]) < 0 < float(row[7]):
+            failures.append(f"{row[0]} reads {row[1]} of {row[2]} at {row[6]} ps, sign-off at +{row[7]} ps")
 
 
 def judged(args, reports, failures):

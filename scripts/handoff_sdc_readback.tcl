@@ -63,20 +63,101 @@ if {$missing || $extra} {
   lappend failures "$missing commands not taken and $extra changed"
 }
 
+# Sort the outputs into the groups that the header gives credits for
+set handle [open $sdc]
+set text [string map [list "\\\n" ""] [read $handle]]
+close $handle
+set groups {}
+set outputs {}
+foreach line [split $text \n] {
+  if {[regexp {^# output group (\S+) on (\S+) \(([^)]*)\): .*credit (-?[\d.]+) ps} $line -> group clock patterns credit]} {
+    dict set groups "$group $clock" [list $patterns $credit]
+  } elseif {[regexp {^set_output_delay \S+ -clock \[get_clocks \{(\S+)\}\] .*\[get_ports \{?([^\{\}]*?)\}?\]$} $line -> clock port]} {
+    dict set outputs $port $clock
+  }
+}
+set grouped {}
+set loose {}
+dict for {port clock} $outputs {
+  set found ""
+  dict for {key group} $groups {
+    foreach match [lindex $group 0] {
+      if {$found eq "" && [lindex $key 1] eq $clock && [string match $match $port]} {
+        set found $key
+      }
+    }
+  }
+  if {$found eq ""} {
+    lappend loose $port
+  } else {
+    dict lappend grouped $found $port
+  }
+}
+puts "readback: [dict size $outputs] outputs in [dict size $grouped] groups, [llength $loose] in none"
+if {[llength $loose]} {
+  lappend failures "[llength $loose] outputs have no group and credit in the header, such as [lindex $loose 0]"
+}
+
 # Time the ports in ps against the sign-off constraints
-# The resolved file loses the clock reconvergence credit between the reference
-# register and each port's own register, so it may be tighter, never looser.
+# The file carries only the smallest reconvergence credit of each output group, so
+# it may read tighter than sign-off, never looser, and never below zero where
+# sign-off reads positive.
+proc port_slack {side direction ports} {
+  set paths [find_timing_paths -path_delay $side $direction $ports]
+  if {![llength $paths]} {
+    return ""
+  }
+  format %.4f [expr {[get_property [lindex $paths 0] slack] * [sta::unit_scale time] * 1e12}]
+}
+
+proc compare {name slack before} {
+  set found {}
+  if {$slack > $before + 0.5} {
+    lappend found "$name slack looser than with the sign-off constraints"
+  }
+  if {$slack < 0 && $before > 0} {
+    lappend found "$name slack below zero where the sign-off constraints read it positive"
+  }
+  return $found
+}
+
 if {[info exists ::env(READBACK_SLACKS)]} {
   set handle [open $::env(READBACK_SLACKS)]
   set original [read $handle]
   close $handle
+
+  # Each output group, with and without its credit
+  set uncredited {}
+  foreach {name side} {output_setup max output_hold min} {
+    dict for {key ports} $grouped {
+      lassign $key group clock
+      set credit [lindex [dict get $groups $key] 1]
+      set slack [port_slack $side -to [get_ports $ports]]
+      set label "$name/$group/$clock"
+      if {$slack eq "" || ![dict exists $original $label] || [dict get $original $label] eq ""} {
+        if {$slack ne "" || ([dict exists $original $label] && [dict get $original $label] ne "")} {
+          lappend failures "$label timed in one reading only"
+        }
+        continue
+      }
+      set before [dict get $original $label]
+      set without [expr {$slack - $credit}]
+      if {![dict exists $uncredited $name] || $without < [dict get $uncredited $name]} {
+        dict set uncredited $name $without
+      }
+      puts [format "readback: %s of %s on %s slack %.1f ps, credit %.1f ps, %.1f ps without it, %.1f ps with the sign-off constraints" \
+        $name $group $clock $slack $credit $without $before]
+      lappend failures {*}[compare $label $slack $before]
+    }
+  }
+
+  # Every port of each kind
   foreach {name side direction ports} [list \
     input_setup max -from [all_inputs] \
     input_hold min -from [all_inputs] \
     output_setup max -to [all_outputs] \
     output_hold min -to [all_outputs]] {
-    set paths [find_timing_paths -path_delay $side $direction $ports]
-    set slack [expr {[llength $paths] ? [format %.4f [expr {[get_property [lindex $paths 0] slack] * [sta::unit_scale time] * 1e12}]] : ""}]
+    set slack [port_slack $side $direction $ports]
     set before [dict get $original $name]
     if {$slack eq "" || $before eq ""} {
       if {$slack ne $before} {
@@ -84,10 +165,10 @@ if {[info exists ::env(READBACK_SLACKS)]} {
       }
       continue
     }
-    puts [format "readback: %s slack %.1f ps, %.1f ps with the sign-off constraints" $name $slack $before]
-    if {$slack > $before + 0.5} {
-      lappend failures "$name slack looser than with the sign-off constraints"
-    }
+    set without [expr {[dict exists $uncredited $name] ? min($slack, [dict get $uncredited $name]) : $slack}]
+    puts [format "readback: %s slack %.1f ps, %.1f ps with the sign-off constraints, %.1f ps without the credit" \
+      $name $slack $before $without]
+    lappend failures {*}[compare $name $slack $before]
   }
 }
 

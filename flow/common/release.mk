@@ -49,6 +49,12 @@ HANDOFF_LIBS_psv_top = $(LIB_FILES_$(1)) $(HANDOFF)/psv_warp_$(1).lib
 HANDOFF_LIBS_psv_warp = $(LIB_FILES_$(1))
 HANDOFF_CLOCKS_psv_top := clk hclk
 HANDOFF_CLOCKS_psv_warp := clk
+
+# Output groups of the integration notes, each a name and its port patterns
+HANDOFF_OUTPUT_GROUPS_psv_top := feature {feat*_ready} voxel {vox_valid vox_data*} ahb {hrdata* hreadyout hresp hirq} \
+  scan {scan_out*}
+HANDOFF_OUTPUT_GROUPS_psv_warp := configuration {cfg_rdata*} feature {feat_ready} results {res_valid res_data* sts_*} \
+  scan {scan_out*}
 HANDOFF_SCAN_CHAINS := 216
 HANDOFF_PARTITIONS := 8
 HANDOFF_SRAMS := 64
@@ -82,15 +88,18 @@ handoff-copy:
 	@$(PIN) python3 scripts/check_handoff_gds.py $(HANDOFF)/psv_top.gds --top psv_top --block psv_warp=$(HANDOFF_PARTITIONS) \
 	  --block $(MACROS)=$(HANDOFF_SRAMS) --empty $(MACROS)
 
+# Session that writes one resolved SDC: $(1) level, $(2) mode, $(3) corner, $(4) file
+handoff_sdc_write = HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUT=$(4) \
+  HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(1)_$(2).sdc \
+  HANDOFF_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" HANDOFF_OUTPUT_GROUPS="$(HANDOFF_OUTPUT_GROUPS_$(1))" \
+  $(LAYOUT_RUN) scripts/handoff_sdc.tcl
+
 # Write one resolved SDC, read it back and keep it: $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
 	@echo "handoff: $(1) $(2) constraints at $(3), log in $(HANDOFF_WORK)/$(1)_$(2)_$(3).log"
-	@HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc \
-	  HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(1)_$(2).sdc \
-	  HANDOFF_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" \
-	  $(LAYOUT_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
+	@$(call handoff_sdc_write,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc) > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; echo "handoff: $(1) $(2) $(3) constraints failed"; exit 1; }
-	@grep -E "^handoff sdc: .*(slack|resolved)" $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
+	@grep -E "^handoff sdc: .*(slack|credit|resolved)" $(HANDOFF_WORK)/$(1)_$(2)_$(3).log
 	@LAYOUT="$(LAYOUT_RUN)" python3 scripts/check_handoff_sdc.py $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc \
 	  --netlist $(HANDOFF)/$(1).v --top $(1) --libs $(call HANDOFF_LIBS_$(1),$(3)) --spef $(HANDOFF)/$(1)_$(3).spef \
 	  --slacks $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc.slacks
@@ -138,22 +147,35 @@ handoff-tables:
 handoff-manifest:
 	@$(PIN) python3 scripts/handoff_manifest.py $(HANDOFF) --expect $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 
-# Check that the SDC check fails on the sign-off constraints, on a reference pin and on a port
-# that the netlist lacks
+# Check that the SDC check fails on the sign-off constraints, on a reference pin, on a port
+# that the netlist lacks, on outputs without their credits in the header and on the top's
+# FF outputs written without the credit, whose hold then reads below zero
 HANDOFF_SDC_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_SDC_WARP_CASE := --netlist $(HANDOFF)/psv_warp.v --top psv_warp --libs $(LIB_FILES_SS) --spef $(HANDOFF)/psv_warp_SS.spef
+HANDOFF_SDC_TOP_CASE := --netlist $(HANDOFF)/psv_top.v --top psv_top --libs $(call HANDOFF_LIBS_psv_top,FF) \
+  --spef $(HANDOFF)/psv_top_FF.spef --slacks $(HANDOFF_SDC_BAD)/uncredited.sdc.slacks
 test-handoff-sdc:
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
-	@test -f $(HANDOFF)/psv_warp_func_SS.sdc || { echo "FAIL test-handoff-sdc: no $(HANDOFF)/psv_warp_func_SS.sdc"; exit 1; }
+	@for file in psv_warp_func_SS.sdc psv_top_func_FF.sdc; do \
+	  test -f $(HANDOFF)/$$file || { echo "FAIL test-handoff-sdc: no $(HANDOFF)/$$file"; exit 1; }; \
+	done
 	@cp $(HANDOFF_CONSTRAINTS)/psv_warp_func.sdc $(HANDOFF_SDC_BAD)/committed.sdc
 	@awk '/^set_input_delay/ && !done { sub(/ \[get_ports/, " -reference_pin [get_pins {u_config.read_data[0]$$_SDFFE_PP0P_/CLK}] [get_ports"); done = 1 } 1' \
 	  $(HANDOFF)/psv_warp_func_SS.sdc > $(HANDOFF_SDC_BAD)/reference.sdc
 	@{ cat $(HANDOFF)/psv_warp_func_SS.sdc; echo "set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max [get_ports {no_such_port}]"; } \
 	  > $(HANDOFF_SDC_BAD)/port.sdc
-	@for case in committed reference port; do \
-	  LAYOUT="$(LAYOUT_RUN)" python3 scripts/check_handoff_sdc.py $(HANDOFF_SDC_BAD)/$$case.sdc --netlist $(HANDOFF)/psv_warp.v \
-	    --top psv_warp --libs $(LIB_FILES_SS) --spef $(HANDOFF)/psv_warp_SS.spef > $(HANDOFF_SDC_BAD)/$$case.log 2>&1; \
-	  status=$$?; grep -m 3 "check_handoff_sdc: .*:" $(HANDOFF_SDC_BAD)/$$case.log; \
-	  if [ $$status -ne 1 ]; then echo "FAIL test-handoff-sdc: $$case gave exit $$status, not 1"; exit 1; fi; \
-	  echo "test-handoff-sdc: $$case rejected as it should be"; \
+	@grep -v "^# output group" $(HANDOFF)/psv_top_func_FF.sdc > $(HANDOFF_SDC_BAD)/unstated.sdc
+	@echo "test-handoff-sdc: writing the top's func FF constraints without the credit"
+	@HANDOFF_CREDIT=0 $(call handoff_sdc_write,psv_top,func,FF,$(HANDOFF_SDC_BAD)/uncredited.sdc) \
+	  > $(HANDOFF_SDC_BAD)/uncredited.write.log 2>&1 || { tail -n 20 $(HANDOFF_SDC_BAD)/uncredited.write.log; exit 1; }
+	@for name in committed reference port unstated uncredited; do \
+	  case $$name in unstated|uncredited) arguments="$(HANDOFF_SDC_TOP_CASE)";; *) arguments="$(HANDOFF_SDC_WARP_CASE)";; esac; \
+	  LAYOUT="$(LAYOUT_RUN)" python3 scripts/check_handoff_sdc.py $(HANDOFF_SDC_BAD)/$$name.sdc $$arguments \
+	    > $(HANDOFF_SDC_BAD)/$$name.log 2>&1; \
+	  status=$$?; grep -m 3 "check_handoff_sdc: .*:" $(HANDOFF_SDC_BAD)/$$name.log; \
+	  if [ $$status -ne 1 ]; then echo "FAIL test-handoff-sdc: $$name gave exit $$status, not 1"; exit 1; fi; \
+	  echo "test-handoff-sdc: $$name rejected as it should be"; \
 	done
+	@grep -q "below zero where the sign-off constraints read it positive" $(HANDOFF_SDC_BAD)/uncredited.log \
+	  || { echo "FAIL test-handoff-sdc: uncredited was not rejected for its hold reading"; exit 1; }
 	@echo "PASS test-handoff-sdc"
