@@ -27,6 +27,9 @@ endif
 ifeq ($(BASE_PLAN)-$(CLOCK_PLAN),1p2-1p0)
 $(error BASE_PLAN 1p2 needs CLOCK_PLAN 1p1)
 endif
+print-base-plan:
+	@echo $(BASE_PLAN)
+
 # The stamp text of the layout setting: release 1.1's stays as it was
 LAYOUT_PLAN_TEXT := $(CLOCK_PLAN)$(if $(filter 1p2,$(BASE_PLAN)), base $(BASE_PLAN))
 

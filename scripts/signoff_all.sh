@@ -74,6 +74,12 @@ step hold-buffers-top make hold-buffers HOLD_BUFFERS_DB=build/psv_top/final.odb
 step slvt python3 scripts/count_slvt.py build/psv_warp/synth/psv_warp.v build/psv_warp/final.v build/psv_warp/final.def build/psv_warp/final.gds \
   build/psv_top/synth/psv_top.v build/psv_top/final.v build/psv_top/final.def build/psv_top/final.gds
 
+# Spare cells of both levels, from release 1.2's base layers on
+if [ "$(make -s --no-print-directory print-base-plan)" = "1p2" ]; then
+  step spare-cells make spare-cells
+  step spare-cells-fails make test-spare-cells
+fi
+
 # Hand-off views of the signed-off databases
 if [ $release -eq 1 ]; then
   stop_on_failure "the own checks, before the hand-off"

@@ -168,3 +168,34 @@ $(HOLD_SESSIONS_TARGETS): hold-sessions-%:
 	  --fast $(HOLD_SESSIONS_DIR)/$*/fast.txt --both $(HOLD_SESSIONS_DIR)/$*/both.txt \
 	  --signoff $(HOLD_SESSIONS_BUILD)/signoff/$*/timing/$(HOLD_SESSIONS_MODE)/FF/sta.tsv \
 	  | tee $(HOLD_SESSIONS_DIR)/$*/compare.txt
+
+# Spare cells of each level's layout: the mix of every group, its ties, clock
+# and chain, the share of the cells, each logic cell's distance to a group,
+# and the groups inside the register blocks
+SPARE_CELLS_DIR := $(CHECKS_BUILD)/spare_cells
+SPARE_CELLS_LIMIT ?= 25
+SPARE_CELLS_DEF_psv_warp ?= build/psv_warp/final.def
+SPARE_CELLS_DEF_psv_top ?= build/psv_top/final.def
+SPARE_CELLS_ARGS_psv_warp := --clock clk --enable scan_en --block config=u_config.*:2-3
+SPARE_CELLS_ARGS_psv_top := --clock clk --enable scan_en --block ahb_bridge=u_ahb.*,u_bridge_fabric.*,u_bridge_core.*:2-3 \
+  --block-clock ahb_bridge=hclk
+
+spare_cells_run = python3 scripts/spare_cells.py --def $(2) --lef $(LEF_FILES) --level $(1) --limit $(SPARE_CELLS_LIMIT) \
+  $(SPARE_CELLS_ARGS_$(1)) --out $(SPARE_CELLS_DIR)/$(3).csv
+
+.PHONY: spare-cells test-spare-cells
+spare-cells:
+	@mkdir -p $(SPARE_CELLS_DIR)
+	@$(call spare_cells_run,psv_warp,$(SPARE_CELLS_DEF_psv_warp),psv_warp) | tee $(SPARE_CELLS_DIR)/psv_warp.log
+	@$(call spare_cells_run,psv_top,$(SPARE_CELLS_DEF_psv_top),psv_top) | tee $(SPARE_CELLS_DIR)/psv_top.log
+
+# Check that a partition without its first ten groups fails
+test-spare-cells:
+	@mkdir -p $(SPARE_CELLS_DIR)
+	@grep -v -E '^ *- spare_0[0-9]_' $(SPARE_CELLS_DEF_psv_warp) > $(SPARE_CELLS_DIR)/bad.def
+	@$(call spare_cells_run,psv_warp,$(SPARE_CELLS_DIR)/bad.def,bad) > $(SPARE_CELLS_DIR)/bad.log; status=$$?; \
+	cat $(SPARE_CELLS_DIR)/bad.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL test-spare-cells: ten groups removed gave exit $$status, not 1"; exit 1; fi; \
+	grep -q "FAIL .* logic cells farther than" $(SPARE_CELLS_DIR)/bad.log \
+	  || { echo "FAIL test-spare-cells: the distance to a group was not caught"; exit 1; }; \
+	echo "PASS test-spare-cells: a layout with ten groups removed rejected as it should be"

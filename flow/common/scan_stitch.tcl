@@ -255,7 +255,7 @@ proc scan_sweep_repeaters {block} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![scan_is_repeater $inst]} {
+      if {![scan_is_repeater $inst] || [$inst isDoNotTouch]} {
         continue
       }
       set output [scan_repeater_output $inst]

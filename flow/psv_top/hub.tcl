@@ -65,3 +65,14 @@ proc legalize_in_hub {} {
     error "psv_top: $left logic cells outside the hub strip after legalization"
   }
 }
+
+# Hold nets to a layer range with the layout tool's command from its hook
+# Without one, the nets take the signal layers like any other, and the
+# stage says so.
+proc net_layer_range {layers nets} {
+  if {[info exists ::net_layer_command]} {
+    $::net_layer_command -layers $layers $nets
+  } else {
+    puts "psv_top: no command for a net's layer range, [llength $nets] nets left on the signal layers"
+  }
+}

@@ -26,13 +26,28 @@ set_max_transition 320 [all_outputs]
 # and M7 they ran along the hub strip on M6 alone and overfilled it.
 set crossing [get_nets -of_objects [concat [get_pins {u_warp6/* u_warp7/*}] [get_ports {feat* scan_in* scan_out*}]]]
 set crossing [lmap net $crossing {expr {[get_full_name $net] in {clk hclk scan_en} ? [continue] : $net}}]
-set_net_routing -layers M4-M7 $crossing
+net_layer_range M4-M7 $crossing
 set routed [lmap net $crossing {get_full_name $net}]
 puts "psv_top: [llength $crossing] nets routed on M4 to M7"
 
 # Spread the hub logic over the hub strip and its guides
 set density 0.5
 global_placement -skip_io -timing_driven -density $density
+
+# Add spare groups along the hub strip and in its register blocks
+# The AHB block and the bridge's fabric half run on hclk, so their groups'
+# flops do too.
+if {$::env(BASE_PLAN) eq "1p2"} {
+  source [file join [file dirname [file normalize [info script]]] .. common spares.tcl]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set strip [lindex [[$block findRegion hub_strip] getBoundaries] 0]
+  set strip_box [list [expr {[$strip xMin] / $dbu}] [expr {[$strip yMin] / $dbu}] [expr {[$strip xMax] / $dbu}] [expr {[$strip yMax] / $dbu}]]
+  set register_blocks {
+    {{u_ahb.* u_bridge_fabric.*} 2 hclk}
+    {{u_registers.* u_sequencer.* u_bridge_core.*} 2 clk}
+  }
+  spare_place spare [list [list $strip_box 21 2 clk]] $register_blocks scan_en
+}
 
 # Stitch the top's chains by location
 scan_stitch_top 192 23 clk hclk 300 {*.u_sync.stage1*}
@@ -69,7 +84,7 @@ foreach net [$block getNets] {
     lappend long_nets [$net getName]
   }
 }
-set_net_routing -layers M4-M7 [get_nets $long_nets]
+net_layer_range M4-M7 [get_nets $long_nets]
 puts "psv_top: [llength $long_nets] nets over $long_length um routed on M4 to M7"
 
 # Open the hub fence and the guides once global placement has used them

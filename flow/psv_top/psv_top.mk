@@ -54,7 +54,7 @@ psv_top-power-sources: $(PSV_TOP_BUILD)/2_pdn.odb
 	python3 scripts/power_sources.py --sources $(PSV_TOP_BUILD)/reports/power_sources.toml --config signoff/psv_top.toml
 
 $(PSV_TOP_BUILD)/3_place.odb: $(PSV_TOP_SCRIPTS)/place.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SCRIPTS)/scan.tcl flow/common/scan_stitch.tcl \
-  flow/common/spares.tcl $(PSV_TOP_BUILD)/clock_plan.sha $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
+  flow/common/spares.tcl $(PSV_TOP_SCRIPTS)/setup.tcl $(LAYOUT_HOOKS) $(PSV_TOP_BUILD)/clock_plan.sha $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
 	$(call psv_top_stage,place,3_place)
 
 psv_top-clean:

@@ -4,6 +4,11 @@ set build $::env(PSV_TOP_BUILD)
 file mkdir $build/reports
 set_thread_count $::env(PSV_TOP_THREADS)
 
+# Options of the layout tool, from its hook where the tool has one
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Read the cells' and the partition's timing views
 foreach lib [concat $::env(LIB_FILES) $::env(PSV_WARP_LIBS)] {
   read_liberty $lib

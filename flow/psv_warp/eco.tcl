@@ -40,7 +40,7 @@ if {$::env(CLOCK_PLAN) eq "1p1"} {
   size_slew_drivers $slew_list
   repair_design
 }
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
 # Under 1p1 the last hold repair adds to the 5 ps margin the 2.9 ps by which
 # the two-corner session's fast port reference read hold above the fast-only
 # session's (make hold-sessions, release 1.0's top). The first full 1p1 build

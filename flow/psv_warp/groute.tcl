@@ -16,7 +16,7 @@ global_route -start_incremental
 set ram_clocks [get_pins -hierarchical *u_sram.u_ram/clk]
 set_clock_uncertainty -hold 28 $ram_clocks
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 unset_clock_uncertainty -hold $ram_clocks
 global_connect

@@ -8,6 +8,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Place globally once to learn where the flops lie
 global_placement -timing_driven -density $place_density
 
+# Add spare groups over the logic band, the pin channels and the config block
+if {$::env(BASE_PLAN) eq "1p2"} {
+  source [file join $flow_dir .. common spares.tcl]
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set macros [lsort -real -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [list [expr {[[$inst getBBox] xMin] / $dbu}] [expr {[[$inst getBBox] xMax] / $dbu}] [expr {[[$inst getBBox] yMax] / $dbu}]] : [continue]}
+  }]]
+  set band_y [expr {[tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 2}]] + $macro_halo}]
+  set grids [list [list [list [expr {[$core xMin] / $dbu}] $band_y [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]] \
+    $spare_band_columns $spare_band_rows clk]]
+  foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > 2 * $macro_halo + 1.0} {
+      lappend grids [list [list [expr {[lindex $left 1] + $macro_halo}] [expr {[$core yMin] / $dbu}] \
+        [expr {[lindex $right 0] - $macro_halo}] [expr {$band_y - $macro_halo}]] 1 $spare_channel_rows clk]
+    }
+  }
+  spare_place spare $grids [list [list u_config.* $spare_config_groups clk]] $scan_enable
+}
+
 # Stitch the chains by location
 scan_stitch_chains $scan_chains $scan_in_port $scan_out_port $scan_chain_limit
 

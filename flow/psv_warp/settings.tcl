@@ -68,6 +68,23 @@ set strap_pitch 6.144
 set strap_offset 2.880
 set tap_distance 25
 
+# spare cells
+# A grid of 9 by 3 groups over the logic band and two groups down each pin
+# channel put every logic cell within about 20 um of a group. The config block
+# gets three of its own. The 34 groups are about 2% of the partition's cells.
+set spare_band_columns 9
+set spare_band_rows 3
+set spare_channel_rows 2
+set spare_config_groups 3
+
+# Setup margin of repair on the routes. Release 1.2's base layers ask for no
+# less sign-off setup than release 1.1's +56.0 ps, which its first spare run
+# missed (the flow read +29.1 ps at SS where release 1.1's read +49.2 ps).
+set route_setup_margin 5
+if {$::env(BASE_PLAN) eq "1p2"} {
+  set route_setup_margin 50
+}
+
 # scan
 set scan_chains 24
 set scan_chain_limit 300
