@@ -198,3 +198,105 @@ What failed or was not done
 * The class of a buffer is that of the first pin its chain reaches through hold
   buffers and repeaters; a buffer ahead of logic that feeds several classes counts
   once.
+
+SRAM pins under the 1p1 tree
+----------------------------
+
+Release 1.1's tree (``CLOCK_PLAN=1p1``) raised the partition's SRAM class from 409
+to 722 buffers. Each SRAM's clock gate stands at the macro's clock pin, just below the
+logic band, so the tree clustered it with the channel's registers. The gate then sat
+behind a quarter, the channel's mouth and a branch, and drove the macro pin's 25 fF
+(61 ps at SS). The registers that drive the SRAM inputs (``u_loader.write_data``, the
+address, access and write registers) lie in the band, one stage closer to the root.
+Every SRAM was therefore clocked about 30 ps after those registers at FF and 50 ps
+after them at SS, and hold repair paid that skew at each of the 138 inputs of all
+eight macros. Under release 1.0's tree the two stood within 3 ps.
+
+With ``BASE_PLAN=1p2`` the gates are still clustered with the registers, so that
+every branch stands where it stood, and each gate is then moved to the quarter of
+its channel (``flow/psv_warp/clock_tree.tcl``). This clocks the SRAMs 8 ps ahead of
+their input registers at FF. The repairs before routing then took other turns, and
+the routed setup slack fell to +41 ps, so under 1p2 the repair after the tree
+aims for 50 ps of setup slack and the ECO's last hold repair pads to 8.5 ps.
+
+Arrivals in ps, on the flow's extracted wires (``final.spef``), midway between early
+and late, without derates. "Registers" are the 1,208 register pins that reach the SRAM
+inputs, and "SRAM" is the mean of the eight macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - FF registers
+     - FF SRAM
+     - FF SRAM minus registers
+     - SS registers
+     - SS SRAM
+     - SS SRAM minus registers
+   * - Release 1.0 tree (``CLOCK_PLAN=1p0``)
+     - 194.6
+     - 195.3
+     - +0.7
+     - 314.9
+     - 317.4
+     - +2.5
+   * - Release 1.1 tree (``BASE_PLAN=1p1``)
+     - 115.5
+     - 145.1
+     - +29.5
+     - 178.2
+     - 228.3
+     - +50.1
+   * - SRAM gates on the quarters (``BASE_PLAN=1p2``)
+     - 116.9
+     - 108.5
+     - -8.4
+     - 180.5
+     - 167.9
+     - -12.6
+
+Hold buffers by class in the final database (``make hold-buffers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``1p0``
+     - ``1p1``
+     - ``1p2``
+   * - Scan connections (SI)
+     - 161
+     - 65
+     - 78
+   * - SRAM pins
+     - 409
+     - 722
+     - 108
+   * - Input port registers
+     - 823
+     - 449
+     - 477
+   * - Other functional paths
+     - 253
+     - 303
+     - 183
+   * - Total
+     - 1,646 (136.3 um2)
+     - 1,539 (126.5 um2)
+     - 846 (68.7 um2)
+
+Sign-off's slack check on the ``1p2`` layout (``signoff run signoff/psv_warp.toml
+--only slack``) read setup +58.8 ps at SS, on ``cfg_wdata[6]``, and hold +7.2 ps at FF
+(release 1.1: +56.0 and +6.9 ps). The routed utilization is 51.69% (51.85%). The mean
+register arrival at SS on sign-off's wires is 181.8 ps, against 178.1 ps in release
+1.1. ``BASE_PLAN=1p1`` still builds release 1.1's layout byte for byte.
+
+What was not checked
+  Only the slack check of sign-off was run. Clock power was estimated in the layout
+  tool with its default activity on sign-off's TT wires, 2.549 mW for the tree against
+  2.505 mW in release 1.1 (sign-off's workload gave 2.793 mW there). The two SRAM
+  gates of one channel pair load one quarter, so the gather's capture registers in
+  that channel come about 14 ps later. Their distance from the register mean at SS,
+  which sign-off's clocks check bounds at 55.6 ps as port skew, reads 52.7 ps on
+  sign-off's wires (42.6 ps in release 1.1 by the same measure). The clocks and
+  electrical checks were not run.

@@ -54,8 +54,17 @@ report_clock_latency
 # their 50 ps hold time is met by delay cells whose spread the top does not see.
 set ram_clocks [get_pins -hierarchical *u_sram.u_ram/clk]
 set_clock_uncertainty -hold 28 $ram_clocks
+
+# Under 1p2 repair setup further while cells can still move. With the SRAM
+# gates on the quarters, the repairs at 5 ps took other turns and left lane
+# sums and the reciprocal's quotient at +41 ps after routing, against +49 ps
+# in release 1.1.
+set setup_margin 5
+if {$::env(BASE_PLAN) eq "1p2"} {
+  set setup_margin 50
+}
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$::hold_repair_options
 unset_clock_uncertainty -hold $ram_clocks
 global_connect

@@ -50,6 +50,13 @@ set hold_margin 5
 if {$::env(CLOCK_PLAN) eq "1p1"} {
   set hold_margin 7.9
 }
+
+# Under 1p2 pad to 8.5 ps. With the SRAM gates on the quarters, sign-off read
+# +6.87 ps at FF from u_loader.beat_data[23] to fifo_data[407], below release
+# 1.1's +6.90 ps, where this timing read +7.3 ps after the route.
+if {$::env(BASE_PLAN) eq "1p2"} {
+  set hold_margin 8.5
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$::hold_repair_options
 unset_clock_uncertainty -hold $ram_clocks
 global_connect

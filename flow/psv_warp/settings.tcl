@@ -69,10 +69,10 @@ set strap_offset 2.880
 set tap_distance 25
 
 # spare cells
-# A grid of 9 by 3 groups over the logic band and two groups down each pin
+# A grid of 10 by 3 groups over the logic band and two groups down each pin
 # channel put every logic cell within about 20 um of a group. The config block
-# gets three of its own. The 34 groups are about 2% of the partition's cells.
-set spare_band_columns 9
+# gets three of its own. The 37 groups are about 2% of the partition's cells.
+set spare_band_columns 10
 set spare_band_rows 3
 set spare_channel_rows 2
 set spare_config_groups 3
