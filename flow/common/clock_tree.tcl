@@ -112,6 +112,20 @@ proc tree_region_clusters {points max_count max_span regions} {
   return $clusters
 }
 
+# Halve clusters until each one's load, as tree_load counts it, is at most
+# max_load
+proc tree_split_load {clusters max_load pin_cap macro_pin_cap wire_cap} {
+  set groups {}
+  foreach cluster $clusters {
+    if {[llength $cluster] > 1 && [tree_load $cluster $pin_cap $macro_pin_cap $wire_cap] > $max_load} {
+      lappend groups {*}[tree_split_load [tree_halve $cluster] $max_load $pin_cap $macro_pin_cap $wire_cap]
+    } else {
+      lappend groups $cluster
+    }
+  }
+  return $groups
+}
+
 # Split points into 2^levels groups of equal count
 proc tree_bisect {points levels} {
   if {$levels == 0 || [llength $points] <= 1} {
@@ -226,10 +240,13 @@ proc tree_copy_gate {gate iterms name} {
 # flops get a leaf with a small buffer in front, which stands in for a gate.
 # The gates and leaves or stand-ins are then clustered under branches, each
 # driven from its centre. With regions in the settings, no cluster spans two.
-# Pins in skip stay on the net. Returns the branch buffers' input pins.
+# With gate_load, a gate whose sinks' estimated load is larger is then
+# halved, each half with a gate of its own on the same branch. Pins in skip
+# stay on the net. Returns the branch buffers' input pins.
 proc tree_build_registers {net gate_pattern skip settings} {
   set regions {}
   set gate_masters {}
+  set gate_load {}
   dict with settings {}
   set gates {}
   set free {}
@@ -290,6 +307,32 @@ proc tree_build_registers {net gate_pattern skip settings} {
   set branches {}
   foreach group [tree_region_clusters [tree_points $sinks] $branch_fanout $branch_span $regions] {
     lappend branches [tree_drive [lmap point $group {lindex $point 0}] $branch_master [tree_centre $group] clock_branch]
+  }
+
+  # Halve the gates that are too heavy for the largest gate
+  # The halves hang on their gate's branch, which was formed with the whole
+  # word, so that the levels above stay as they are without the split.
+  if {$gate_load ne "" && $gate_masters ne ""} {
+    set halved 0
+    foreach gate $gates {
+      set points [tree_points [tree_loads [[$gate findITerm GCLK] getNet]]]
+      set clusters [tree_split_load [list $points] $gate_load $pin_cap $macro_pin_cap $wire_cap]
+      if {[llength $clusters] < 2} {
+        continue
+      }
+      set parts [list $gate]
+      foreach cluster [lrange $clusters 1 end] {
+        lappend parts [tree_copy_gate $gate [lmap point $cluster {lindex $point 0}] [$gate getName]_copy[incr copies]]
+      }
+      foreach part $parts cluster $clusters {
+        tree_move $part [tree_centre $cluster]
+        set load [tree_load $cluster $pin_cap $macro_pin_cap $wire_cap]
+        $part swapMaster [[ord::get_db] findMaster [tree_master $load $gate_masters]]
+        dict set ::tree_sizes [$part getName] $gate_masters
+      }
+      incr halved
+    }
+    puts "clock tree [$net getName]: $halved gates over $gate_load fF halved"
   }
   return $branches
 }

@@ -16,6 +16,15 @@ set tree_settings [dict create leaf_fanout 32 leaf_span 40.0 \
   pin_cap 0.5 macro_pin_cap 25.0 wire_cap 0.25 match_master BUFx2_ASAP7_75t_R \
   branch_master BUFx16f_ASAP7_75t_L branch_fanout 16 branch_span 50.0 \
   gate_masters {5 ICGx1_ASAP7_75t_L 10 ICGx2_ASAP7_75t_L 15 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L 1e9 ICGx5_ASAP7_75t_L}]
+
+# Halve the gated words that the largest gate can't drive
+# Repair later upsizes many of a word's flops (SDFHx4 takes 0.65 fF at CLK
+# against 0.49). In the release 1.1 sign-off, the nine ICGx5 gates whose words
+# this estimate puts above 24 fF read up to 59.3 ps of clock slew at TT, on a
+# word 37 um wide along the strip, and every other gate read 49 ps or less.
+if {$::env(BASE_PLAN) eq "1p2"} {
+  dict set tree_settings gate_load 24.0
+}
 set tree_master BUFx16f_ASAP7_75t_L
 set tree_delay_master BUFx4_ASAP7_75t_L
 set tree_long_layers M5-M7
@@ -154,8 +163,8 @@ foreach name $::tree_nets {
     lappend long_nets $net
   }
 }
-set_net_routing -layers $tree_long_layers $long_nets
-set_net_routing -layers $tree_strip_layers $strip_nets
+net_layer_range $tree_long_layers $long_nets
+net_layer_range $tree_strip_layers $strip_nets
 tree_wide_nets {clock_trunk_net* clock_spine_net* clock_junction_net* clock_tap_net* clock_hub_run_net* clock_half_net*}
 
 # Legalize, then time the trees
