@@ -156,18 +156,22 @@ clock-domain bridge and answer after wait states, typically 8 to 14 fabric cycle
      - ID
      - fabric
      - read
-     - [31:16] 0x5053, [15:8] version 0x01, [7:0] number of lanes
+     - [31:16] 0x5053, [15:8] version (0x01 in release 1.2, 0x02 from release 1.2.1),
+       [7:0] number of lanes
    * - 0x004
      - FSTATUS
      - fabric
-     - read
+     - read; from release 1.2.1 also write 1 to clear bit 3
      - [0] CORE_RESET, 1 while the core reset is active; [1] BRIDGE_READY, 1 when the
-       bridge accepts core accesses; [2] DONE, the core's STATUS.DONE
+       bridge accepts core accesses; [2] DONE, the core's STATUS.DONE; [3] ERR from
+       release 1.2.1, set by every ERROR response (see Error flag)
    * - 0x008
      - IRQ_ENABLE
      - fabric
      - read, write
-     - [0] enables ``hirq``; ``hirq`` = IRQ_ENABLE[0] and FSTATUS.DONE
+     - [0] enables ``hirq`` on DONE; [1] from release 1.2.1 enables ``hirq`` on ERR.
+       ``hirq`` = (IRQ_ENABLE[0] and FSTATUS.DONE) or (IRQ_ENABLE[1] and FSTATUS.ERR),
+       registered
    * - 0x100
      - CTRL
      - core
@@ -228,11 +232,15 @@ View words, with r and c the matrix row and column:
      - [4:0] signed band offset, read back sign-extended to 32 bits
    * - 19
      - CLAMPS
-     - read
-     - [15:0] out-of-range samples since the last strip start
+     - read; from release 1.2.1 read, write
+     - [15:0] out-of-range samples. In release 1.2 it counts since the last strip
+       start. From release 1.2.1 it counts since the last write to the word (any
+       value) or reset, and holds at 0xFFFF
 
 Every register resets to 0. Unused bits read as 0 and ignore writes, and a write to a
-read-only register is ignored with an OKAY response. View 0 is the
+read-only register is ignored with an OKAY response. In release 1.2 this includes
+CLAMPS. From release 1.2.1 a write to CLAMPS clears it and follows the rules of the
+other view words, so it gets ERROR while STATUS.BUSY is 1. View 0 is the
 reference view, which you program with A = identity (A00 = A11 = A22 = 0x00100000) and
 B = 0 so that it returns its own pixels exactly.
 
@@ -252,6 +260,18 @@ these cases, and the access then has no effect:
   FSTATUS.BRIDGE_READY is 0.
 
 Reads are allowed at any time. A write of 1 to STATUS.DONE is allowed at any time.
+
+Error flag
+----------
+
+From release 1.2.1, FSTATUS.ERR records that the block gave an ERROR response. It is
+set in the first cycle of every ERROR response, whatever the cause, so a read of
+FSTATUS whose address phase is in the second cycle of that response already returns
+1. You clear it by writing 1 to FSTATUS bit 3; the other bits of the write are
+ignored. If a set and a clear fall in the same cycle, ERR stays set. With
+IRQ_ENABLE[1] set, ``hirq`` rises one fabric cycle after ERR is set and falls one
+fabric cycle after the clearing write completes. ERR and IRQ_ENABLE[1] are
+fabric-domain registers, cleared by the fabric reset and kept through a core reset.
 
 Requests that meet
 ------------------
@@ -287,6 +307,19 @@ Requests that meet
        occur.
    * - STATUS.DONE cleared while ``hirq`` is high
      - ``hirq`` falls within 3 fabric cycles after the clearing write completes.
+   * - From release 1.2.1, an ERROR given in the first fabric cycles after
+       ``hresetn`` rises (a core access then gets ERROR while the synchronized
+       reset is still low)
+     - ERR is set, because the set takes precedence over the reset. It reads 1
+       once the reset has ended, and ``hirq`` follows it if you set IRQ_ENABLE[1].
+   * - From release 1.2.1, a read of FSTATUS or IRQ_ENABLE whose address phase is the
+       data phase of a write to the same register
+     - The read returns ERR and IRQ_ENABLE[1] as they were before the write. The
+       write takes effect at the end of its data phase, and the next read sees it.
+       IRQ_ENABLE[0] alone returns the value being written.
+   * - From release 1.2.1, an out-of-range sample in the cycle in which a write to
+       CLAMPS takes effect
+     - The write wins and CLAMPS reads 0 afterwards.
 
 Resets
 ------
@@ -297,7 +330,8 @@ for at least 10 ns (9 core cycles and 4 fabric cycles) with both clocks running.
 - A core reset alone clears every core-domain register, the pipeline, the FIFO and
   every band. A running strip is lost, and software must program the configuration
   again. FSTATUS.CORE_RESET reads 1 while it is active.
-- A fabric reset alone clears IRQ_ENABLE and the AHB and bridge state. A running strip
+- A fabric reset alone clears IRQ_ENABLE, FSTATUS.ERR (from release 1.2.1) and the
+  AHB and bridge state. A running strip
   continues and every voxel is unchanged.
 - Both together clear everything.
 
@@ -308,3 +342,29 @@ With both streams never stalling, one strip of 8 rows and 24 planes takes at mos
 1 / 0.75 cycles per voxel on average at 16 lanes, measured from the first ``clk`` edge
 after the START write completes to the transfer of the last voxel. The block's ID
 register gives the lane count. With 8 lanes the bound is twice as long.
+
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 changes the registers below in metal only. Everything else is as in
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - From release 1.2.1
+   * - ID
+     - version 0x01
+     - version 0x02
+   * - FSTATUS
+     - bits [2:0], read only
+     - bit 3 ERR, set by an ERROR response, write 1 to clear
+   * - IRQ_ENABLE
+     - bit 0, ``hirq`` on DONE
+     - bit 1 adds ``hirq`` on ERR
+   * - CLAMPS
+     - counts since the strip start and wraps, a write is ignored with OKAY
+     - counts since its last write or reset and holds at 0xFFFF, a write clears it
+       and gets ERROR while STATUS.BUSY is 1

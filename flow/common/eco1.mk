@@ -1,0 +1,69 @@
+# ECO-1 on the release 1.2 RTL
+
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_TREES := rtl tb tests model
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_LEVELS := psv_warp psv_top
+
+.PHONY: eco1-source eco1-synth eco1-count test-eco1-count $(addprefix eco1-synth-,$(ECO1_LEVELS))
+
+# Copy the trees and apply every patch in name order
+$(ECO1_SOURCE)/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO1_PATCHES) $(shell find $(ECO1_TREES) -type f | sort)
+
+$(ECO1_SOURCE)/applied: $(ECO1_SOURCE)/inputs.sha
+	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/tests $(ECO1_SOURCE)/model $@
+	cp -r $(ECO1_TREES) $(ECO1_SOURCE)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; \
+	done
+	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SOURCE)"
+	touch $@
+
+eco1-source: $(ECO1_SOURCE)/applied
+
+# Synthesize the patched RTL of one level with the level's own settings: $(1) top
+define eco1_synthesis_rules
+$(ECO1_SYNTH)/$(1)/$(1).json: $(ECO1_SOURCE)/applied $(call design_json,$(1)) scripts/eco1_design.py
+	@mkdir -p $$(@D)
+	python3 scripts/eco1_design.py $(call design_json,$(1)) $(ECO1_SOURCE) $$@
+
+$(ECO1_SYNTH)/$(1)/inputs.sha: FORCE $(ECO1_SYNTH)/$(1)/$(1).json $(LIBSET_MANIFEST)
+	@$$(STAMP) $$@ $(ECO1_SYNTH)/$(1)/$(1).json $$(call design_field,$(ECO1_SYNTH)/$(1)/$(1).json,files) \
+	  $$(call design_field,$(call design_json,$(1)),sdc) $$(SYNTH_SDC_$(1)) \
+	  tools/synth.tcl tools/tools.mk $(LIBSET_MANIFEST) $$(SYNTH_EXTRA_LIBS_$(1)) $$(SYNTH_EXTRA_LEFS_$(1)) \
+	  --text "$$(SYNTH_TOOL_VERSION)" --text "blackboxes $$(SYNTH_BLACKBOXES_$(1))" \
+	  --text "gate $$(CLOCK_GATE) $$(CLOCK_GATE_MIN_BITS)" --text "dont use $$(SYNTH_DONT_USE)"
+
+$(ECO1_SYNTH)/$(1)/$(1).v: $(ECO1_SYNTH)/$(1)/inputs.sha
+	$$(call synthesize,$(1),$(ECO1_SYNTH)/$(1),$(ECO1_SYNTH)/$(1)/$(1).json)
+	$$(COUNT_SLVT) $$@
+	python3 flow/common/synth_summary.py $$@ --wall $(ECO1_SYNTH)/$(1)/synth.log | tee $(ECO1_SYNTH)/$(1)/reports/summary.txt
+
+eco1-synth-$(1): $(ECO1_SYNTH)/$(1)/$(1).v
+endef
+
+$(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_synthesis_rules,$(level))))
+
+eco1-synth: $(addprefix eco1-synth-,$(ECO1_LEVELS))
+
+# Count the cells of each item against the release 1.2 netlists
+$(ECO1_DIR)/count.csv: scripts/eco1_count.py $(foreach level,$(ECO1_LEVELS),$(ECO1_SYNTH)/$(level)/$(level).v $(BUILD_DIR)/$(level)/synth/$(level).v)
+	$(PIN) python3 scripts/eco1_count.py --liberty $(LIB_DIR)/SS \
+	  --warp $(BUILD_DIR)/psv_warp/synth/psv_warp.v $(ECO1_SYNTH)/psv_warp/psv_warp.v \
+	  --top $(BUILD_DIR)/psv_top/synth/psv_top.v $(ECO1_SYNTH)/psv_top/psv_top.v \
+	  --csv $@ --text $(ECO1_DIR)/count.txt
+
+eco1-count: $(ECO1_DIR)/count.csv
+
+# Check that the count fails on a wrong gate
+test-eco1-count: $(ECO1_DIR)/count.csv
+	@if $(PIN) python3 scripts/eco1_count.py --mutate --liberty $(LIB_DIR)/SS \
+	  --warp $(BUILD_DIR)/psv_warp/synth/psv_warp.v $(ECO1_SYNTH)/psv_warp/psv_warp.v \
+	  --top $(BUILD_DIR)/psv_top/synth/psv_top.v $(ECO1_SYNTH)/psv_top/psv_top.v \
+	  --csv $(ECO1_DIR)/mutant.csv --text $(ECO1_DIR)/mutant.txt; then \
+	  echo "eco1_count: the wrong gate passed"; exit 1; \
+	else echo "eco1_count: the wrong gate was found, as it should be"; fi
