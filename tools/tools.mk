@@ -66,6 +66,9 @@ endef
 # A layout script runs as LAYOUT_RUN script.tcl; it takes OpenROAD's commands.
 LAYOUT_RUN = $(PIN) $(LAYPNR) -no_init -threads $(THREADS) -exit
 SIMULATE_RUN = $(PIN) $(POPPY) sim
+# Netlist runs: no specify blocks, and a start state ({start}: 0, 1 or random:SEED) for one module
+SIMULATE_GATES = -nospecify
+SIMULATE_START = --two-state={start} --two-state-module {module}
 
 # Layout runs
 PNR ?= $(LAYPNR)
