@@ -69,6 +69,7 @@ include flow/common/flat.mk
 include flow/common/release.mk
 include flow/common/clock_trees.mk
 include flow/common/eco1.mk
+include flow/common/eco1_tests.mk
 
 .PHONY: help ci check-tools lib versions test-count-slvt $(foreach stage,synth equivalence test-equivalence,$(addprefix $(stage)-,$(DESIGNS)))
 
