@@ -607,17 +607,17 @@ Hold buffers, all                                               874           1,
 Static IR drop, VDD / VSS                                       1.24% / 1.33% 1.20% / 1.28%
 =============================================================== ============= =============
 
-Release 1.2, SRAM gates on the quarters
----------------------------------------
+Trial for release 1.2, SRAM gates on the quarters
+-------------------------------------------------
 
-Under ``BASE_PLAN=1p2`` each SRAM's clock gate leaves its channel branch and hangs on
-the quarter of its channel (*Hold buffers cut at their causes*, section SRAM pins
+In this trial each SRAM's clock gate left its channel branch and hung on the quarter
+of its channel (*Hold buffers cut at their causes*, section SRAM pins
 under the 1p1 tree). The partition was built from synthesis to the final database
 with four threads, and measured on the flow's extracted wires and on those of
 sign-off's slack check. No ``make clock-trees`` run was made.
 
 =============================================================== ============= =============
-Figure, partition                                               Release 1.1   ``1p2``
+Figure, partition                                               Release 1.1   Trial
 =============================================================== ============= =============
 Registers, mean / max at SS on sign-off's wires, ps             178.1 / 220.7 181.8 / 234.5
 SRAM clock pins, mean at SS / FF on sign-off's wires, ps        227.3 / 144.9 168.1 / 109.0
@@ -630,4 +630,6 @@ Routed utilization                                              51.85%        51
 
 The latest registers are the gather's capture registers behind the quarter that now
 carries four SRAM gates, and they read 52.7 ps above the mean at SS, against a port
-skew limit of 55.6 ps. Sign-off's clocks check was not run.
+skew limit of 55.6 ps by this measure. Built again with the spare cells, sign-off's
+clocks check read 58.5 ps and failed, so release 1.2 does not take the move (*Hold
+buffers cut at their causes*, section SRAM pins under the 1p1 tree).

@@ -212,12 +212,12 @@ Every SRAM was therefore clocked about 30 ps after those registers at FF and 50 
 after them at SS, and hold repair paid that skew at each of the 138 inputs of all
 eight macros. Under release 1.0's tree the two stood within 3 ps.
 
-With ``BASE_PLAN=1p2`` the gates are still clustered with the registers, so that
-every branch stands where it stood, and each gate is then moved to the quarter of
-its channel (``flow/psv_warp/clock_tree.tcl``). This clocks the SRAMs 8 ps ahead of
-their input registers at FF. The repairs before routing then took other turns, and
-the routed setup slack fell to +41 ps, so under 1p2 the repair after the tree
-aims for 50 ps of setup slack and the ECO's last hold repair pads to 8.5 ps.
+A trial moved each gate to the quarter of its channel after the tree was built, so
+that every branch stood where it stood. This clocked the SRAMs 8 ps ahead of their
+input registers at FF. The repairs before routing then took other turns, and the
+routed setup slack fell to +41 ps, so the trial's repair after the tree aimed for
+50 ps of setup slack and its last hold repair padded to 8.5 ps. Release 1.2 keeps
+those two margins but not the move, for the reasons at the end of this section.
 
 Arrivals in ps, on the flow's extracted wires (``final.spef``), midway between early
 and late, without derates. "Registers" are the 1,208 register pins that reach the SRAM
@@ -247,7 +247,7 @@ inputs, and "SRAM" is the mean of the eight macro clock pins.
      - 178.2
      - 228.3
      - +50.1
-   * - SRAM gates on the quarters (``BASE_PLAN=1p2``)
+   * - SRAM gates on the quarters (trial, no spares)
      - 116.9
      - 108.5
      - -8.4
@@ -263,7 +263,7 @@ Hold buffers by class in the final database (``make hold-buffers``):
    * - Class
      - ``1p0``
      - ``1p1``
-     - ``1p2``
+     - trial
    * - Scan connections (SI)
      - 161
      - 65
@@ -285,7 +285,7 @@ Hold buffers by class in the final database (``make hold-buffers``):
      - 1,539 (126.5 um2)
      - 846 (68.7 um2)
 
-Sign-off's slack check on the ``1p2`` layout (``signoff run signoff/psv_warp.toml
+Sign-off's slack check on the trial's layout (``signoff run signoff/psv_warp.toml
 --only slack``) read setup +58.8 ps at SS, on ``cfg_wdata[6]``, and hold +7.2 ps at FF
 (release 1.1: +56.0 and +6.9 ps). The routed utilization is 51.69% (51.85%). The mean
 register arrival at SS on sign-off's wires is 181.8 ps, against 178.1 ps in release
@@ -300,3 +300,15 @@ What was not checked
   which sign-off's clocks check bounds at 55.6 ps as port skew, reads 52.7 ps on
   sign-off's wires (42.6 ps in release 1.1 by the same measure). The clocks and
   electrical checks were not run.
+
+Why release 1.2 keeps release 1.1's macro branch
+  The move was built again with the spare cells and signed off in full at the
+  partition. Sign-off's clocks check then failed port skew in the func mode at SS:
+  ``u_gather.capture_bank[330]`` was clocked at 241.9 ps against a mean of 183.4 ps,
+  58.5 ps where the limit is 55.6 ps, because the channel's quarter that carries the
+  SRAM gates also clocks the gather's capture registers. The top built on that
+  partition's views read +2.1 ps of setup at SS in the flow's final timing, against
+  +16.7 ps on the partition without the move. The SRAM gates need a quarter
+  buffer of their own, whose delay the tree builder would have to match to the
+  registers, and that is not done. Release 1.2's SRAM class is given in
+  *Spare cells* (``runs/spare_cells.rst``).

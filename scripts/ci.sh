@@ -59,6 +59,12 @@ step scan-shift-fails make test-scan-shift
 step x-after-reset make x-after-reset
 step x-after-reset-fails make test-x-after-reset
 
+# ECO-1: the patched bench and the unit bench on the patched RTL, and the locked
+# bench there, which must fail on the three items alone
+step eco1-sim make eco1-sim
+step eco1-unit make eco1-unit
+step eco1-locked make eco1-locked
+
 step latency make latency
 step targets-fail make test-targets
 

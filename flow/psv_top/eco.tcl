@@ -263,8 +263,12 @@ proc pad_short_branches {margin} {
   puts "repair: $padded branch buffers"
   return $padded
 }
+# Under 1p2 the branch padding gets five passes. In a trial with the split
+# clock gates, three passes left a register clocked one stage later at +5.7 ps
+# of hold at FF in sign-off.
+set pad_passes [expr {$::env(BASE_PLAN) eq "1p2" ? {1 2 3 4 5} : {1 2 3}}]
 if {$::env(CLOCK_PLAN) ne "1p0"} {
-  foreach pass {1 2 3} {
+  foreach pass $pad_passes {
     if {[pad_short_branches $eco_hold_margin] == 0} {
       break
     }

@@ -66,49 +66,10 @@ dict for {name pins} $by_channel {
 # Join the branches and mouths in quarters, each driven from its centre,
 # kept inside the band
 set quarters {}
-set groups [tree_bisect [tree_points $upper] $tree_quarter_levels]
-foreach group $groups {
+foreach group [tree_bisect [tree_points $upper] $tree_quarter_levels] {
   lassign [tree_centre $group] x y
   set y [expr {max($y, $band_y + 1.0)}]
   lappend quarters [tree_drive [lmap point $group {lindex $point 0}] $tree_trunk_master [list $x $y] clock_quarter]
-}
-
-# Under 1p2, move each SRAM gate from its branch to the quarter of the nearest
-# branch or mouth. Behind a channel's mouth and branch, the gate and the macro
-# pin's 25 fF clocked the SRAM 30 ps after the registers that drive its inputs
-# at FF and 50 ps after them at SS, and those inputs took 722 hold buffers.
-# The gates are clustered with the registers first, so that every branch
-# stands where it stood.
-if {$::env(BASE_PLAN) eq "1p2"} {
-  set moved 0
-  foreach gate [$block getInsts] {
-    if {![string match $clock_gate_master [[$gate getMaster] getName]]} {
-      continue
-    }
-    set sinks [tree_loads [[$gate findITerm GCLK] getNet]]
-    if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
-      continue
-    }
-    set pin [$gate findITerm CLK]
-    lassign [tree_iterm_point $pin] x y
-    set nearest 0
-    set best 1e30
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      foreach point [lindex $groups $index] {
-        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $index
-        }
-      }
-    }
-    set quarter [[lindex $quarters $nearest] getInst]
-    set quarter_net [[lindex [lmap term [$quarter getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
-    $pin disconnect
-    $pin connect $quarter_net
-    incr moved
-  }
-  puts "clock tree: $moved SRAM gates moved to the quarters"
 }
 
 # Drive the quarters from a root buffer at the clock pin
