@@ -18,9 +18,9 @@ ifeq ($(filter 1p0 1p1,$(CLOCK_PLAN)),)
 $(error CLOCK_PLAN must be 1p0 or 1p1, not '$(CLOCK_PLAN)')
 endif
 
-# Base layers: 1p1 (release 1.1, the default) has no spare cells; 1p2 adds
-# release 1.2's spare cells and layout fixes on the 1p1 clock plan
-BASE_PLAN ?= 1p1
+# Base layers: 1p2 (release 1.2, the default) adds spare cells and release
+# 1.2's layout fixes on the 1p1 clock plan; 1p1 builds release 1.1's
+BASE_PLAN ?= 1p2
 ifeq ($(filter 1p1 1p2,$(BASE_PLAN)),)
 $(error BASE_PLAN must be 1p1 or 1p2, not '$(BASE_PLAN)')
 endif
