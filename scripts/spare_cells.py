@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--clock", required=True, help="port that clocks the spare flops")
     parser.add_argument("--block-clock", action="append", default=[], help="BLOCK=PORT, the port of a block's groups")
     parser.add_argument("--enable", required=True, help="port behind the spare flops' scan enable")
+    parser.add_argument("--reach", action="append", default=[], help="NAME=PATTERN[,PATTERN], list the groups within the limit of those cells")
     parser.add_argument("--out", required=True, help="CSV of the groups")
     args = parser.parse_args()
     failures = []
@@ -252,6 +253,25 @@ def main():
                     failures.append(f"{name}: clocked from '{root}', not {expected}")
                 if clock_root(pins_of.get((name, "SE"), "")) != args.enable:
                     failures.append(f"{name}: scan enable not from {args.enable}")
+
+    # Groups within reach of the logic that a change joins
+    for spec in args.reach:
+        name, patterns = spec.split("=", 1)
+        patterns = patterns.split(",")
+        points = [centre(cell) for cell in cells if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)]
+        if not points:
+            failures.append(f"reach {name}: no cell matches {patterns}")
+            continue
+        cx = sum(p[0] for p in points) / len(points)
+        cy = sum(p[1] for p in points) / len(points)
+        near = []
+        for group, members in group_points.items():
+            distance = min(math.hypot(gx - cx, gy - cy) for gx, gy in members)
+            if distance <= args.limit:
+                near.append((distance, group))
+        near.sort()
+        print(f"spare cells: reach {name}: {len(points)} cells about ({cx:.1f}, {cy:.1f}) um, {len(near)} groups within "
+              f"{args.limit} um: " + ", ".join(f"{group} {distance:.1f} um" for distance, group in near))
 
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
