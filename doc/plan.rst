@@ -523,6 +523,39 @@ ASAP7 ICG cell with its test enable on ``scan_en``. Each column's partition scan
 stand on the south edge right under the partitions' scan pins, which lie at the same
 place in every row, and the hub's own chains beside the AHB ports.
 
+Spare cells
+-----------
+
+From release 1.2 both levels' base layers hold spare cells, so that a later change of
+function can be made in metal only. They stand in groups of 16 cells, all LVT: two
+``SDFHx1`` scan flops, three ``NAND2x1``, three ``NOR2x1``, three ``INVx1``, two
+``AOI22x1``, one ``OAI22x1``, one ``BUFx2`` and one ``TIELOx1``. The mix follows the
+gates that small register and counter changes take, and every master is one that the
+flow may use. A group's cells are named ``spare_NN_*``.
+
+Every gate input and each flop's D pin take the group's tie-low cell, and the gates'
+outputs stay open. The gates, the tie cells and the tie nets are ``dont_touch``, so no
+repair sizes, buffers or removes them. The flops are working scan flops: they are
+clocked from the leaf of the tree that covers them (``hclk`` in the AHB block and the
+bridge's fabric half, ``clk`` elsewhere), take ``scan_en`` and are stitched into the
+chains of their domain, so full scan holds when a change gives one a function. They
+are not ``dont_touch``, because the tree builder stops on such a sink.
+
+The groups are created after the first global placement, before the chains are
+stitched, and legalized with the other cells:
+
+- In the partition, a grid of 10 by 3 groups over the logic band, two groups down the
+  middle of each pin channel, and three inside the config block (the middle 80% of its
+  cells each way), where the grid's points give way.
+- At the top, a grid of 21 by 2 groups along the hub strip, two groups inside the AHB
+  block and the bridge's fabric half on ``hclk``, and two among the register block,
+  sequencer and the bridge's core half, where the grid's points give way.
+
+This puts every logic cell (every cell but buffers, inverters, ties and physical
+cells) within 25 um of a spare cell, and makes the spares about 2% of each level's
+cells. ``make spare-cells`` checks both on the final layouts, with each group's mix,
+ties, clock and chain.
+
 Size
 ----
 
