@@ -1,6 +1,7 @@
 # Top layout picture
 
 import argparse
+import csv
 import re
 
 import klayout.db as db
@@ -11,6 +12,8 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--spares", help="CSV of the spare groups (make spare-cells), drawn as dark squares")
+parser.add_argument("--spare-size", type=float, default=8.0, help="side of a spare group's square, um")
 args = parser.parse_args()
 
 # Read the outline and the partitions' places from the DEF
@@ -31,7 +34,7 @@ picture = db.Layout()
 picture.dbu = 0.001
 picture_top = picture.create_cell("psv_top")
 layers = {name: picture.layer(number, 0, name) for number, name in
-          [(1, "outline"), (2, "partition"), (3, "hub strip"), (4, "M6 and M7"), (5, "labels")]}
+          [(1, "outline"), (2, "partition"), (3, "hub strip"), (4, "M6 and M7"), (5, "labels"), (6, "spare groups")]}
 for number in (60, 70):
     index = source.find_layer(number, 0)
     if index is not None:
@@ -61,6 +64,16 @@ if "u_warp0" in boxes and "u_warp3" in boxes:
     label.halign = db.HAlign.HAlignCenter
     picture_top.shapes(layers["labels"]).insert(label)
 
+# Mark the spare groups
+groups = 0
+if args.spares:
+    half = args.spare_size / 2
+    with open(args.spares) as handle:
+        for row in csv.DictReader(handle):
+            x, y = float(row["x_um"]), float(row["y_um"])
+            picture_top.shapes(layers["spare groups"]).insert(db.DBox(x - half, y - half, x + half, y + half))
+            groups += 1
+
 # Render with a few plain colours
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -71,8 +84,8 @@ view.set_config("text-font", "1")
 index = view.show_layout(picture, False)
 styles = {"outline": (0x000000, 0x000000, 1), "partition": (0x9fb8e0, 0x30507f, 0),
           "hub strip": (0xf4b942, 0xa06a00, 0), "M6 and M7": (0xd04040, 0xd04040, 0),
-          "labels": (0x000000, 0x000000, 0)}
-for name in ("partition", "hub strip", "M6 and M7", "outline", "labels"):
+          "labels": (0x000000, 0x000000, 0), "spare groups": (0x202020, 0x000000, 0)}
+for name in ("partition", "hub strip", "M6 and M7", "spare groups", "outline", "labels"):
     fill, frame, hollow = styles[name]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{picture.get_info(layers[name]).layer}/0@{index + 1}"
@@ -88,4 +101,4 @@ box = picture_top.dbbox()
 height = round(args.width * box.height() / box.width())
 view.zoom_box(box.enlarged(5, 5))
 view.save_image(args.out, args.width, height)
-print(f"picture: {args.out}, {args.width} x {height} pixels, {len(partitions)} partitions")
+print(f"picture: {args.out}, {args.width} x {height} pixels, {len(partitions)} partitions, {groups} spare groups marked")

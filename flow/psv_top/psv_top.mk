@@ -168,4 +168,5 @@ $(PSV_TOP_VIEWS)/psv_top.lef: $(PSV_TOP_VIEWS)/psv_top_SS.lib
 
 # Layout picture for the documents
 psv_top-picture: $(PSV_TOP_BUILD)/final.gds
-	@$(PIN) python3 $(PSV_TOP_SCRIPTS)/picture.py --gds $< --def $(PSV_TOP_BUILD)/final.def --out doc/psv_top_layout.png
+	@$(PIN) python3 $(PSV_TOP_SCRIPTS)/picture.py --gds $< --def $(PSV_TOP_BUILD)/final.def \
+	  $(addprefix --spares ,$(wildcard build/checks/spare_cells/psv_top.csv)) --out doc/psv_top_layout.png

@@ -146,4 +146,4 @@ $(PSV_WARP_VIEWS)/psv_warp.gds: $(PSV_WARP_BUILD)/final.gds
 .PHONY: psv_warp-picture
 psv_warp-picture: $(PSV_WARP_BUILD)/final.gds
 	@python3 $(PSV_WARP_SCRIPTS)/picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  --out doc/psv_warp_layout.png
+	  $(addprefix --spares ,$(wildcard build/checks/spare_cells/psv_warp.csv)) --out doc/psv_warp_layout.png
