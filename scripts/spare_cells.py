@@ -78,8 +78,9 @@ def main():
     parser.add_argument("--limit", type=float, default=25.0, help="distance of a logic cell to a group, um")
     parser.add_argument("--share", nargs=2, type=float, default=(1.5, 2.5), help="spares per cent of cells")
     parser.add_argument("--block", action="append", default=[], help="NAME=PATTERN[,PATTERN]:MIN-MAX register block")
-    parser.add_argument("--clock", required=True, help="port that clocks the spare flops")
-    parser.add_argument("--block-clock", action="append", default=[], help="BLOCK=PORT, the port of a block's groups")
+    parser.add_argument("--clocks", nargs="+", required=True, help="ports that may clock a spare flop")
+    parser.add_argument("--block-clock", action="append", default=[],
+                        help="BLOCK=PORT, a port that must clock two or more of the block's groups")
     parser.add_argument("--enable", required=True, help="port behind the spare flops' scan enable")
     parser.add_argument("--reach", action="append", default=[], help="NAME=PATTERN[,PATTERN], list the groups within the limit of those cells")
     parser.add_argument("--out", required=True, help="CSV of the groups")
@@ -241,18 +242,26 @@ def main():
             net = pins_of.get((inst, "CLK"), pins_of.get((inst, "A"), ""))
         return ""
 
-    block_clocks = dict(item.split("=") for item in args.block_clock)
     roots = {}
     for group, members in sorted(groups.items()):
-        expected = block_clocks.get(inside_of.get(group, ""), args.clock)
         for name in members:
             if master_type(cells[name][0]) == "SDFHx1":
                 root = clock_root(pins_of.get((name, "CLK"), ""))
                 roots.setdefault(group, set()).add(root)
-                if root != expected:
-                    failures.append(f"{name}: clocked from '{root}', not {expected}")
+                if root not in args.clocks:
+                    failures.append(f"{name}: clocked from '{root}', not from {' or '.join(args.clocks)}")
                 if clock_root(pins_of.get((name, "SE"), "")) != args.enable:
                     failures.append(f"{name}: scan enable not from {args.enable}")
+        if len(roots.get(group, set())) > 1:
+            failures.append(f"group {group}: flops on two clocks")
+
+    # Groups of a register block on the block's own clock
+    for item in args.block_clock:
+        block, port = item.split("=")
+        count = sum(1 for group, name in inside_of.items() if name == block and roots.get(group) == {port})
+        print(f"spare cells: block {block} holds {count} groups on {port}")
+        if count < 2:
+            failures.append(f"block {block} holds {count} groups on {port}, not two or more")
 
     # Groups within reach of the logic that a change joins
     for spec in args.reach:

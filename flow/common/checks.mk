@@ -176,9 +176,9 @@ SPARE_CELLS_DIR := $(CHECKS_BUILD)/spare_cells
 SPARE_CELLS_LIMIT ?= 25
 SPARE_CELLS_DEF_psv_warp ?= build/psv_warp/final.def
 SPARE_CELLS_DEF_psv_top ?= build/psv_top/final.def
-SPARE_CELLS_ARGS_psv_warp := --clock clk --enable scan_en --block config=u_config.*:2-3 \
+SPARE_CELLS_ARGS_psv_warp := --clocks clk --enable scan_en --block config=u_config.*:2-3 \
   --reach eco1_item3=u_config.clamps*
-SPARE_CELLS_ARGS_psv_top := --clock clk --enable scan_en --block ahb_bridge=u_ahb.*,u_bridge_fabric.*,u_bridge_core.*:2-3 \
+SPARE_CELLS_ARGS_psv_top := --clocks clk hclk --enable scan_en --block ahb_bridge=u_ahb.*,u_bridge_fabric.*,u_bridge_core.*:2-3 \
   --block-clock ahb_bridge=hclk --reach eco1_item2=u_ahb.* --reach eco1_item3=u_registers.*
 
 spare_cells_run = python3 scripts/spare_cells.py --def $(2) --lef $(LEF_FILES) --level $(1) --limit $(SPARE_CELLS_LIMIT) \
