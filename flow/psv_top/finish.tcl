@@ -129,11 +129,38 @@ if {[llength $chain_buffers]} {
   remove_buffers [get_cells $chain_buffers]
 }
 
+# Size up the weak leaves of the scan enable under 1p2
+# The layout tool reads these nets' slew well below sign-off. With the spare
+# flops and the split clock gates, a BUFx3 leaf that drove 54 scan enable
+# pins read 380 ps at SS in sign-off (limit 320), where the flow saw no miss.
+# A leaf that drives 24 scan enable pins or more takes at least BUFx6f.
+set block [ord::get_db_block]
+if {$::env(BASE_PLAN) eq "1p2"} {
+  set strengthened 0
+  foreach net [$block getNets] {
+    set enables 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+        incr enables
+      }
+    }
+    if {$enables >= 24 && $driver ne ""
+        && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LR])$} [[$driver getMaster] getName] -> drive vt] && $drive < 6} {
+      replace_cell [get_cells [$driver getName]] BUFx6f_ASAP7_75t_$vt
+      $driver setPlacementStatus PLACED
+      incr strengthened
+    }
+  }
+  puts "repair: $strengthened scan enable leaves of 24 pins or more now BUFx6f"
+}
+
 # Size up the drivers of the few nets over the slew limit
 # repair_design on the extracted wires also buffered some 1,800 nets that
 # no limit named, and setup fell from -36 to -90 ps. Each net over the limit
 # instead gets its driver one size larger, up to three times.
-set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
   set resized 0
   foreach name [slew_violators] {
