@@ -503,7 +503,7 @@ class Eco:
         return count
 
     # Drop an AND term by tying its pin to a neighbouring input of the same cell
-    def drop_term(self, registers, label, keys, function):
+    def drop_term(self, registers, label, keys, function, reference=None):
         positive, _ = self.matches(keys, function)
         cells, _ = self.exclusive(registers)
         count = 0
@@ -515,8 +515,37 @@ class Eco:
                     other = next(other for other in inputs if pins[other][0] not in positive)
                     self.rewire(name, pin, pins[other][0])
                     count += 1
+        if not count and reference is not None:
+            print(f"eco1_count: item {self.item}: no net carries '{label}' alone, trying ties to neighbouring inputs")
+            count = self.tie_input(registers, cells, *reference)
         if not count:
             sys.exit(f"eco1_count: item {self.item}: {label} feeds none of {registers[0]}..")
+
+    # Tie one input to a neighbouring input so that the registers follow a reference
+    def tie_input(self, registers, cells, keys, reference):
+        leaves, width = mixed_leaves(sorted(keys, key=str), self.item, width=16384)
+        before = Evaluator(self.netlist, reference(leaves), width)
+        wanted = [before.register_next(register) for register in registers]
+        now = Evaluator(self.netlist, leaves, width)
+        if all(now.register_next(register) == value for register, value in zip(registers, wanted)):
+            return 0
+        for name in sorted(cells):
+            master, pins = self.netlist.instances[name]
+            inputs = [pin for pin in sorted(pins) if self.netlist.library.cells[master]["pins"].get(pin) == "input"]
+            for pin in inputs:
+                for other in inputs:
+                    if pins[other][0] == pins[pin][0]:
+                        continue
+
+                    # try the tie in place, then put the cell back
+                    self.netlist.instances[name] = (master, {**pins, pin: pins[other]})
+                    after = Evaluator(self.netlist, leaves, width)
+                    matched = all(after.register_next(register) == value for register, value in zip(registers, wanted))
+                    self.netlist.instances[name] = (master, pins)
+                    if matched:
+                        self.rewire(name, pin, pins[other][0])
+                        return 1
+        return 0
 
 
 def once(make):
@@ -644,7 +673,19 @@ def item_clamps_top(eco):
             key = register(f"u_bridge_core.access_address[{bit}]")
             word &= value(key) if (19 >> bit) & 1 else ~value(key)
         return ~(value(register("u_bridge_core.access_write")) & word)
-    eco.drop_term([f"u_registers.cfg_valid[{view}]" for view in range(8)], "no CLAMPS write", keys, not_clamps_write)
+
+    # present a CLAMPS write as a write to OFFSET, which the patched RTL forwards alike
+    def as_offset(leaves):
+        def moved(key):
+            if key != register("u_bridge_core.access_address[0]"):
+                return leaves(key)
+            return leaves(key) & not_clamps_write(leaves, None)
+        return moved
+
+    search = keys + [register("u_bridge_core.access")] + [register(f"u_bridge_core.access_address[{bit}]")
+                                                          for bit in range(5, 10)]
+    eco.drop_term([f"u_registers.cfg_valid[{view}]" for view in range(8)], "no CLAMPS write", keys, not_clamps_write,
+                  (search, as_offset))
 
 
 # Item 3 in the partition: clear CLAMPS on a write, hold it at 0xFFFF
