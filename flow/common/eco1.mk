@@ -67,3 +67,18 @@ test-eco1-count: $(ECO1_DIR)/count.csv
 	  --csv $(ECO1_DIR)/mutant.csv --text $(ECO1_DIR)/mutant.txt; then \
 	  echo "eco1_count: the wrong gate passed"; exit 1; \
 	else echo "eco1_count: the wrong gate was found, as it should be"; fi
+
+# ECO-1 in metal only on release 1.2's final partition: the stage, then its GDS
+# and views by the level's own rules
+ECO1_WARP := $(BUILD_DIR)/psv_warp_eco1
+.PHONY: eco1-warp
+$(ECO1_WARP)/final.odb: flow/psv_warp/eco1.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/final.odb
+	@mkdir -p $(ECO1_WARP)/logs
+	@echo "eco1: partition stage started, log in $(ECO1_WARP)/logs/eco1.log"
+	@$(psv_warp_corner_env) BUILD_DIR=$(ECO1_WARP) $(LAYOUT_RUN) flow/psv_warp/eco1.tcl > $(ECO1_WARP)/logs/eco1.log 2>&1 \
+	  || { tail -n 20 $(ECO1_WARP)/logs/eco1.log; echo "eco1: partition stage failed"; exit 1; }
+	@grep -E "^(eco1|timing|drc)" $(ECO1_WARP)/logs/eco1.log
+
+eco1-warp: $(ECO1_WARP)/final.odb
+	@$(MAKE) --no-print-directory PSV_WARP_BUILD=$(ECO1_WARP) -o $(ECO1_WARP)/final.odb \
+	  $(ECO1_WARP)/final.gds $(addprefix $(ECO1_WARP)/views/psv_warp,.lef _SS.lib _TT.lib _FF.lib)
