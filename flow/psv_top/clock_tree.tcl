@@ -21,9 +21,11 @@ set tree_settings [dict create leaf_fanout 32 leaf_span 40.0 \
 # Repair later upsizes many of a word's flops (SDFHx4 takes 0.65 fF at CLK
 # against 0.49). In the release 1.1 sign-off, the nine ICGx5 gates whose words
 # this estimate puts above 24 fF read up to 59.3 ps of clock slew at TT, on a
-# word 37 um wide along the strip, and every other gate read 49 ps or less.
+# word 37 um wide along the strip. With the spares, a word estimated just
+# under 24 fF here came to 24.0 fF on the final places and read 60.8 ps, so
+# the words over 20 fF are halved.
 if {$::env(BASE_PLAN) eq "1p2"} {
-  dict set tree_settings gate_load 24.0
+  dict set tree_settings gate_load 20.0
 }
 set tree_master BUFx16f_ASAP7_75t_L
 set tree_delay_master BUFx4_ASAP7_75t_L
