@@ -71,7 +71,7 @@ test-eco1-count: $(ECO1_DIR)/count.csv
 # ECO-1 in metal only on release 1.2's final partition: the stage, then its GDS
 # and views by the level's own rules
 ECO1_WARP := $(BUILD_DIR)/psv_warp_eco1
-.PHONY: eco1-warp
+.PHONY: eco1-warp eco1-masks-warp eco1-paths-warp
 $(ECO1_WARP)/final.odb: flow/psv_warp/eco1.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BUILD)/final.odb
 	@mkdir -p $(ECO1_WARP)/logs
 	@echo "eco1: partition stage started, log in $(ECO1_WARP)/logs/eco1.log"
@@ -82,3 +82,21 @@ $(ECO1_WARP)/final.odb: flow/psv_warp/eco1.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BU
 eco1-warp: $(ECO1_WARP)/final.odb
 	@$(MAKE) --no-print-directory PSV_WARP_BUILD=$(ECO1_WARP) -o $(ECO1_WARP)/final.odb \
 	  $(ECO1_WARP)/final.gds $(addprefix $(ECO1_WARP)/views/psv_warp,.lef _SS.lib _TT.lib _FF.lib)
+
+# Layers of the partition's GDS that ECO-1 changed, the masks to remake
+eco1-masks-warp: $(ECO1_WARP)/final.gds $(PSV_WARP_BUILD)/final.gds
+	@$(PIN) python3 scripts/gds_layer_diff.py --before $(PSV_WARP_BUILD)/final.gds --after $(ECO1_WARP)/final.gds \
+	  --top psv_warp --out $(ECO1_WARP)/masks.csv
+
+# Setup at SS and hold at FF of the paths through the partition ECO's new nets,
+# on the wires of its sign-off run (ECO1_SIGNOFF)
+ECO1_SIGNOFF ?= $(BUILD_DIR)/signoff/psv_warp_eco1
+eco1-paths-warp:
+	@for corner in SS FF; do \
+	  libs="$(LIB_FILES_SS)"; [ $$corner = FF ] && libs="$(LIB_FILES_FF)"; \
+	  PATHS_LIBS="$$libs" PATHS_DB=$(ECO1_WARP)/final.odb PATHS_SDC=constraints/psv_warp_func.sdc \
+	    PATHS_SPEF=$(ECO1_SIGNOFF)/parasitics/$$corner.spef PATHS_NETS="eco1_clamps_*" PATHS_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/eco1_paths.tcl > $(ECO1_WARP)/paths_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO1_WARP)/paths_$$corner.log; exit 1; }; \
+	  grep "^eco paths" $(ECO1_WARP)/paths_$$corner.log; \
+	done
