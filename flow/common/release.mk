@@ -148,8 +148,10 @@ handoff-manifest:
 	@$(PIN) python3 scripts/handoff_manifest.py $(HANDOFF) --expect $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 
 # Check that the SDC check fails on the sign-off constraints, on a reference pin, on a port
-# that the netlist lacks, on outputs without their credits in the header and on the top's
-# FF outputs written without the credit, whose hold then reads below zero
+# that the netlist lacks, on outputs without their credits in the header, and on the
+# top's FF outputs written without the credit with one minimum output delay 300 ps
+# tighter, whose hold then reads below zero. Without the credit alone, release 1.2's top
+# reads every output hold above zero.
 HANDOFF_SDC_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_SDC_WARP_CASE := --netlist $(HANDOFF)/psv_warp.v --top psv_warp --libs $(LIB_FILES_SS) --spef $(HANDOFF)/psv_warp_SS.spef
 HANDOFF_SDC_TOP_CASE := --netlist $(HANDOFF)/psv_top.v --top psv_top --libs $(call HANDOFF_LIBS_psv_top,FF) \
@@ -168,14 +170,16 @@ test-handoff-sdc:
 	@echo "test-handoff-sdc: writing the top's func FF constraints without the credit"
 	@HANDOFF_CREDIT=0 $(call handoff_sdc_write,psv_top,func,FF,$(HANDOFF_SDC_BAD)/uncredited.sdc) \
 	  > $(HANDOFF_SDC_BAD)/uncredited.write.log 2>&1 || { tail -n 20 $(HANDOFF_SDC_BAD)/uncredited.write.log; exit 1; }
-	@for name in committed reference port unstated uncredited; do \
-	  case $$name in unstated|uncredited) arguments="$(HANDOFF_SDC_TOP_CASE)";; *) arguments="$(HANDOFF_SDC_WARP_CASE)";; esac; \
+	@awk '/^set_output_delay/ && / -min / && !done { $$2 = sprintf("%.4f", $$2 - 300.0); done = 1 } 1' \
+	  $(HANDOFF_SDC_BAD)/uncredited.sdc > $(HANDOFF_SDC_BAD)/tightened.sdc
+	@for name in committed reference port unstated tightened; do \
+	  case $$name in unstated|tightened) arguments="$(HANDOFF_SDC_TOP_CASE)";; *) arguments="$(HANDOFF_SDC_WARP_CASE)";; esac; \
 	  LAYOUT="$(LAYOUT_RUN)" python3 scripts/check_handoff_sdc.py $(HANDOFF_SDC_BAD)/$$name.sdc $$arguments \
 	    > $(HANDOFF_SDC_BAD)/$$name.log 2>&1; \
 	  status=$$?; grep -m 3 "check_handoff_sdc: .*:" $(HANDOFF_SDC_BAD)/$$name.log; \
 	  if [ $$status -ne 1 ]; then echo "FAIL test-handoff-sdc: $$name gave exit $$status, not 1"; exit 1; fi; \
 	  echo "test-handoff-sdc: $$name rejected as it should be"; \
 	done
-	@grep -q "below zero where the sign-off constraints read it positive" $(HANDOFF_SDC_BAD)/uncredited.log \
-	  || { echo "FAIL test-handoff-sdc: uncredited was not rejected for its hold reading"; exit 1; }
+	@grep -q "below zero where the sign-off constraints read it positive" $(HANDOFF_SDC_BAD)/tightened.log \
+	  || { echo "FAIL test-handoff-sdc: tightened was not rejected for its hold reading"; exit 1; }
 	@echo "PASS test-handoff-sdc"
