@@ -223,3 +223,98 @@ commit ``5c12dad``. Where a run has not been made, the cell says so.
      - the 1p1 partition keeps release 1.0's outline (32,270 um2, 51.85% routed), so
        the top's outline, bumps and feed points stand; sign-off's ``ir`` at the top in
        the release run passed at 1.20% on VDD and 1.28% on VSS (limit 1.5%)
+
+Review of the release 1.2 and 1.2.1 plan
+----------------------------------------
+
+The plan for spare cells (release 1.2) and the metal-only change request ECO-1
+(release 1.2.1) was reviewed against the requirements, the sign-off command's
+documentation, the project's scripts and testbench, and the signed-off release 1.1.
+The runs named here are recorded in *Spare cells* (``runs/spare_cells.rst``) and
+*ECO-1* (``runs/eco1.rst``). Where a run has not been made, the cell says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Spare scan flops with a tied clock and scan enable and no chain fail the
+       floorplan checks' scan-enable trace and chain balance at both levels, and the
+       release's chain script. The two flops that ECO-1 puts to work would then be
+       functional registers outside every chain.
+     - serious
+     - Spare flops are working scan flops with D tied low, clocked from their region's
+       leaf (``hclk`` or ``clk``), on ``scan_en`` and stitched into the chains of
+       their domain, with at most 300 flops a chain. The ECO moves only D and QN.
+     - the floorplan checks of both levels and scan shift on release 1.2's final
+       netlists in the release run: 24 partition chains of 244 or 245 flops, 216 top
+       chains of up to 283; scan shift on the partition's ECO-1 netlist: 24 chains,
+       5,864 flops (*ECO-1*). The top's ECO netlist does not exist yet
+   * - D2
+     - The locked testbench stops at 20 failures, and the ID and FSTATUS checks alone
+       reach that early in the reset run, so it cannot show that the ECO netlists fail
+       only on the three changes.
+     - serious
+     - Dropped. The patched bench changes only the three items' expectations and adds
+       checks of the new behaviour, and its difference from the locked bench is part
+       of the release record.
+     - the patched bench's difference from the locked bench (141 lines added, 18
+       removed) in *ECO-1*; ``make eco1-sim`` 12 of 12 runs on the patched RTL;
+       ``make eco1-locked`` fails only on the three items
+   * - D3
+     - The partition's gate-level simulation replaces view 0 only, and view 0's CLAMPS
+       is zero in every case, so the partition's changed gates are never simulated
+       with a count.
+     - serious
+     - One run gives view 0 a homography that clamps, writes its CLAMPS and runs two
+       strips. The hold at 0xFFFF is tested in a unit bench.
+     - the ``extremes`` run of the patched bench (view 0 reads 8 and then 16,
+       where the old rule gives 8 twice); ``make eco1-unit``; sign-off's ``equiv``
+       of the partition's ECO-1 netlist with the patched synthesis, and its ``bench``
+       and ``gatesim`` with the patched bench (*ECO-1*)
+   * - D4
+     - An entry for the spares in sign-off's structure check fails it, because tied
+       inputs and open outputs of internal cells raise no finding and an entry that
+       matches nothing fails.
+     - serious
+     - No entry. Sign-off needs none for spares.
+     - sign-off's structure check with no entry for the spares: the first spare
+       trial's partition, and both levels in the release run
+   * - D5
+     - A group of two NOR2, one AOI22, two inverters, an XOR2 and two BUFx2 cannot
+       make item 2, and item 3 needs a seven-input write decode and a 16-bit all-ones
+       detect. One group within 25 um is not enough.
+     - serious
+     - Groups of two scan flops, three NAND2, three NOR2, three inverters, two AOI22,
+       an OAI22, a BUFx2 and a tie-low cell, with two or three groups inside each
+       register block.
+     - ``make eco1-count`` on the release run's netlists and ``make spare-cells``
+       on its layouts (*ECO-1*, section Count of spare cells); the partition's ECO
+       took six gates of the group 9.4 um from the CLAMPS counter
+   * - D6
+     - The top's register block never forwards a CLAMPS write to the partition, so
+       item 3 also changes the top.
+     - minor
+     - Item 3 changes both levels.
+     - the patched bench's CLAMPS write while BUSY and its forwarded write in the
+       ``extremes`` run, on the patched RTL; the top's ECO is not made yet
+   * - D7
+     - A core access in the first ``hclk`` cycle after the fabric reset ends gets
+       ERROR while the synchronized reset is still low, and a read in the data phase
+       of a write to ERR or IRQ_ENABLE[1] can return the old value.
+     - minor
+     - The interface states both outcomes, and the gates for them are counted with
+       item 2.
+     - *Interface*, section Error flag; the patched bench's ``reset_fabric`` run
+       and its back-to-back write and read (``ahb_pair``) in ``make eco1-sim``
+   * - D8
+     - A dont_touch spare flop stops the tree builder.
+     - minor
+     - Spare gates are dont_touch and spare flops are free.
+     - release 1.2's clock-tree stage at both levels, with every spare flop
+       clocked from a leaf (``make spare-cells`` traces each to its clock port)

@@ -9,12 +9,117 @@ only, at 0.9 GHz at the SS corner (0.63 V, 100 C).
 
 ![psv_top layout](doc/psv_top_layout.png)
 
-The picture is the final routed top (710.2 by 498.4 um, release 1.1, layout of the
-release run of `5c12dad`)
+The picture is the final routed top (710.2 by 498.4 um, release 1.2, layout of the
+release run of `b021942`), the dark squares being its 45 spare groups,
 with its notch at the northeast corner, the eight partitions in rows of three, three and
 two, and the hub strip between rows 0 and 1; the top's M6 and M7 wires cross the
 partitions, and each column's scan chains run straight down to the south edge. The
-routed partition alone (same run) is in `doc/psv_warp_layout.png`.
+routed partition alone (same run, its 39 spare groups in white) is in
+`doc/psv_warp_layout.png`.
+
+## Release 1.2
+
+**Both levels are signed off with spare cells in their base layers.** Release 1.2
+keeps the RTL, function, budgets, outline and release 1.1's clock plan, and adds spare
+cells to both levels (`doc/plan.rst`, section Spare cells) with the fixes that the
+review of release 1.1 asked for. The flow setting `BASE_PLAN` selects the base layers:
+`1p2`, the default, builds release 1.2's, and `1p1` release 1.1's (the partition's
+final DEF and the top's placed DEF came out byte-equal to release 1.1's).
+
+- Release commit `b021942`. Run: `make release THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 12
+  --record"` on a clean clone beside the project's folder, with an empty `build/`,
+  73 minutes (partition layout 210 s, partition sign-off 756 s, top layout 894 s,
+  top sign-off 2,368 s). It gave `SIGNOFF PASS psv_warp: 28 passed` and `SIGNOFF PASS
+  psv_top: 29 passed` (lock and record included; both modes at SS, TT and FF, decks
+  included), and every own check passed, the spare check and its failing case
+  included. It then stopped in the hand-off, at the test of the hand-off SDC check:
+
+      signoff: handoff-sdc-fails FAILED in 4 s
+      signoff: stopped after the hand-off tables, failed steps: handoff-sdc-fails
+      signoff: 21 passed, 1 failed
+
+  That test's below-zero case took the top's FF file without the credit, which read
+  -2.1 ps on release 1.1 but +3.2 ps here, so it no longer failed. `aebf56f` makes the
+  case one minimum output delay 300 ps tighter. On that run's build, `make handoff-sdc
+  test-handoff-sdc handoff-tables handoff-manifest` of `aebf56f` then passed and wrote
+  every hand-off view (44 files with the manifest). A clean `make release` of one
+  commit that passes from end to end has not been run for release 1.2.
+- Two earlier release runs signed off the same partition (byte-equal final DEF) and
+  failed at the top. That of `95419dd` read 380 ps of slew at SS on two scan-enable
+  leaves (BUFx3, 54 and 33 pins, limit 320), so `c6b45dd` gives every scan-enable leaf
+  of 24 pins or more at least BUFx6f. That of `c6b45dd` read 60.8 ps of clock slew at
+  TT behind one unsplit gate (limit 60), so `b021942` splits every gated word over
+  20 fF (125 words, against 8 at 24 fF). Every other check of that top run that
+  finished had passed, and its DRC was stopped.
+- @@DRC@@
+- `.ci/run` on a clean clone with an empty HOME: @@CI@@.
+- `signoff/pending` holds five rows: the two of release 1.1 with this run's figures,
+  and three of release 1.2 (the top's clock power, the top's hold at FF and the
+  partition's SRAM hold buffers).
+
+| Figure | Release 1.1 | Release 1.2 | Met |
+|---|---|---|---|
+| Spare cells, partition | none | 39 groups of 16, 624 cells, 2.01% of 31,111 cells; every logic cell within 21.9 um of a group (median 6.8 um); 3 groups in the config block | yes |
+| Spare cells, top | none | 45 groups of 16, 720 cells, 1.93% of 37,402 cells; every logic cell within 18.8 um of a group (median 9.6 um); 2 groups on `hclk` in the AHB block and the bridge's fabric half | yes |
+| Spare flops clocked and in chains, at most 300 a chain | none | 78 in the partition's chains (244 or 245 flops), 90 in the top's (core chains 282 or 283, fabric chain 140); scan shift passes through all 24 and 216 chains | yes |
+| Partition routed utilization (52% within half a point) | 51.85% | 52.13%, spares counted | yes |
+| Top worst clock slew at TT (at most 54 ps) | 59.3 ps | 41.6 ps (words over 20 fF split between two clock gates; clock skew 80.1 ps, port skew 38.5 ps) | yes |
+| Partition hold buffers on SRAM pins (at most 409, or the reason) | 722 | 671; the cause is traced and a fix tried, which failed port skew (see below) | reason given |
+| Hand-off SDC, worst reading where sign-off's is positive | top output hold at FF -2.1 ps | no reading below zero; top output hold at FF +25.1 ps with the credit (+3.2 ps without it, sign-off +33.4 ps) | yes |
+| Sign-off setup at SS / hold at FF, partition | +56.0 / +6.9 ps | +56.9 / +7.7 ps | yes |
+| Sign-off setup at SS / hold at FF, top | +14.6 / +8.9 ps | +17.6 / +7.7 ps | setup yes; hold 1.2 ps lower, pending |
+| Flat timing of the partitions' register paths at FF (at least +5.1 ps) | +8.1 ps | +8.5 ps (func and shift) | yes |
+| Partition mean arrival at SS (at most 220 ps) | 178.6 ps | 182.5 ps (TT 141.1, FF 118.4) | yes |
+| Clock power at TT, at least 20% below release 1.0 (partition 4.306, top 4.011 mW) | 2.793 / 3.051 mW | 2.891 mW (-32.9%) / 3.308 mW (-17.5%) | partition yes; top no, pending |
+| Partition pins / top mean at SS (pending) | 370.8 to 393.5 / 562.9 ps | 362.9 to 379.9 / 564.0 ps | no, pending |
+| Static IR drop at the top (1.5% per rail) | 1.20% / 1.28% | 1.21% / 1.29% | yes |
+| SLVT, throughput, latency, channels, every own check | as in release 1.1 | 0 SLVT in both levels' netlists, DEFs and GDS; 0.9393 voxel per cycle; 25 cycles; channels 11.66 and 11.88 um, repeaters only; every own check passed | yes |
+
+Figures are from the release run of `b021942` (sign-off, `make clock-trees`, `make
+spare-cells`, `make hold-buffers`, `make flat-timing` and the hand-off tables of that
+run). `runs/spare_cells.rst` holds the spares' placement, the count of ECO-1's cells
+against the groups in reach, and each fix with its figures before and after.
+
+Closed in release 1.2:
+- spare cells at both levels, every flop clocked and in a chain, checked by `make
+  spare-cells` (which fails on a partition with ten groups removed);
+- the top's clock slew, cut from 59.3 to 41.6 ps at TT at its cause: gated words too
+  heavy for the largest clock gate are split between two gates;
+- the hand-off SDC's output readings, which now carry each output group's
+  reconvergence credit (`doc/integration.rst`);
+- the per-net layer command, which the layout scripts now take from the layout
+  tool's hook (`tools/layout_hooks.tcl`);
+- the review items D1 to D8 (`doc/design_review.rst`), each with the run or test
+  that covers it, as far as release 1.2.1 has been built.
+
+Open:
+- release 1.2 has no clean `make release` of one commit from end to end (see above);
+- the top's clock power at TT is 3.308 mW, 17.5% below release 1.0's where 20% is
+  asked (pending): the 125 split words add as many clock gates;
+- the top's hold at FF is +7.7 ps, 1.2 ps below release 1.1's (pending);
+- the partition's SRAM hold buffers are 671 against at most 409 (pending): the SRAMs
+  are clocked 30 to 50 ps after the registers that drive them, and the fix that
+  moved their gates to the quarters failed port skew (`runs/hold_buffers.rst`);
+- the pin and top-mean targets of release 1.1 (pending);
+- the partition's input-port hold buffers rose from 449 to 519 with the higher final
+  hold margin (8.5 ps);
+- each DRC draw checks a fifth of the top's windows;
+- the SRAM model is typical-only, so every SRAM-dependent figure is an estimate.
+
+## Release 1.2.1 (ECO-1), in progress
+
+Change request ECO-1 (`doc/interface.rst`, section Changes in release 1.2.1) is made
+as patches under `eco/` that make applies to a copy of the RTL, model and testbench
+(`make eco1-source`). The patched bench passes 12 of 12 runs on the patched RTL, the
+locked bench fails there only on the three items, the unit bench of the CLAMPS hold
+passes and 25 of 25 mutants of the changed lines are killed. `make eco1-count` maps
+each item onto the spare mix: item 2 takes 21 cells in two groups, the partition's
+item 3 six cells in one group, and items 1 and 3 at the top rewire only. The
+partition's metal-only ECO (`make eco1-warp`, `signoff/psv_warp_eco1.toml`) used six
+gates of the group 9.4 um from the CLAMPS counter, rerouted 18 nets and moved no
+cell, and gave SIGNOFF PASS with the frozen base layers (30 checks, setup +57.2 ps,
+hold +7.7 ps; masks M2 to M5 and V1 to V4). The top's ECO is not made, so release
+1.2.1 is not released. `runs/eco1.rst` has every figure.
 
 ## Release 1.1
 
@@ -182,6 +287,11 @@ simulation and equivalence, and the open tools (OpenROAD, OpenSTA, Yosys, Verila
 | `make hold-sessions` | fast-corner hold of each routed level read with the fast corner alone and with both corners loaded, against sign-off's reading; fails where the fast-only reading is above sign-off's by more than `HOLD_SESSIONS_TOLERANCE` |
 | `make clock-trees` | each level's clock arrivals, stages, tree cells, clock power, skew and hold buffers by class (`CLOCK_TREES_BUILD`, `CLOCK_TREES_LEVELS`) |
 | `make CLOCK_PLAN=1p0 ...` | any layout target with release 1.0's clock trees; the default `1p1` builds release 1.1's, whose top routed stages also run the open layout tool (`OPEN_ROAD`) for extraction |
+| `make BASE_PLAN=1p1 ...` | any layout target with release 1.1's base layers, without spare cells; the default `1p2` builds release 1.2's |
+| `make spare-cells` | each level's spare groups, their mix, ties, clocks and chains, their share of the cells and every logic cell's distance to a group; `make test-spare-cells` shows a partition with ten groups removed fail |
+| `make eco1-source`, `eco1-synth`, `eco1-count` | ECO-1's patched copy of the RTL, model and testbench, its synthesis, and the count of spare cells per item |
+| `make eco1-sim`, `eco1-unit`, `eco1-locked`, `eco1-mutants` | the patched bench and the CLAMPS unit bench on the patched RTL, the locked bench there, and mutants of the changed lines |
+| `make eco1-warp`, `eco1-masks-warp`, `eco1-paths-warp` | the partition's metal-only ECO on its final layout, the GDS layers that it changed, and the slack of its new paths; sign it off with `signoff run signoff/psv_warp_eco1.toml` |
 | `make input-hold-miss` | hold at FF at the partition's input-port registers with and without their hold buffers' delay, on sign-off's FF wires (`INPUT_HOLD_DB`, `INPUT_HOLD_SPEF`); `make test-input-hold-miss` shows a missing SPEF stop it |
 | `make psv_warp-views` | the partition from synthesis to its routed GDS and views |
 | `make psv_top-place` | the top from synthesis to placement |
