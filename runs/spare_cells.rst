@@ -177,22 +177,24 @@ SLVT, throughput, latency                       0, 0.9393, 25            0, 0.93
 Release runs
 ------------
 
-========== ===================================================================================
-Commit     Outcome
-========== ===================================================================================
-``95419dd`` partition SIGNOFF PASS; the top failed ``electrical`` (scan-enable slew 380 ps at
-           SS); stopped
-``c6b45dd`` partition SIGNOFF PASS (the same DEF); the top failed ``clocks`` (60.8 ps of clock
-           slew at TT); stopped during DRC
-``b021942`` SIGNOFF PASS at both levels (28 and 29 checks), every own check passed, then the
-           test of the hand-off SDC check failed (its below-zero case passed on this
-           layout); 73 minutes
-``aebf56f`` that test's case mended; ``make handoff-sdc test-handoff-sdc handoff-tables
-           handoff-manifest`` on the build of ``b021942`` passed, 44 files
-========== ===================================================================================
+============= ================================================================================
+Commit        Outcome
+============= ================================================================================
+``95419dd``   partition SIGNOFF PASS; the top failed ``electrical`` (scan-enable slew 380 ps
+              at SS); stopped
+``c6b45dd``   partition SIGNOFF PASS (the same DEF); the top failed ``clocks`` (60.8 ps of
+              clock slew at TT); stopped during DRC
+``b021942``   SIGNOFF PASS at both levels (28 and 29 checks), every own check passed, then the
+              test of the hand-off SDC check failed (its below-zero case passed on this
+              layout); 73 minutes
+``aebf56f``   that test's case mended; ``make handoff-sdc test-handoff-sdc handoff-tables
+              handoff-manifest`` on the build of ``b021942`` passed, 44 files
+============= ================================================================================
 
 Each run took the partition to the same final DEF (SHA-256 ``2b0b5124...``). The top's
-DRC on the final layout of ``b021942``: the release run's own draw passed (720 windows); seeds 2 and 3 were started on that layout and their outcome is given in the README.
+DRC on the final layout of ``b021942``: the release run's own draw passed (720
+windows). Seeds 2 and 3 were started on that layout, and their outcome is given in
+the README.
 
 What failed or was not checked
 ------------------------------
