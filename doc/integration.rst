@@ -5,25 +5,32 @@ These notes are for you if you place ``psv_top`` on the depth accelerator's chip
 block is a notched rectangle that holds eight copies of the partition ``psv_warp`` and
 the hub strip with the top's own logic. It runs on two clocks, ``clk`` for the core and
 ``hclk`` for the AHB-Lite fabric, and it is built on ASAP7 with RVT and LVT cells only.
-The ports, registers and stream rules are in the interface document (Modena-PSV
-interface), and the sizes and budgets behind them in the specification (Modena-PSV
-specification).
+Both levels carry spare cells in their base layers, so that a later change of function
+can be made in metal only. The ports, registers and stream rules are in the interface
+document (Modena-PSV interface), and the sizes and budgets behind them in the
+specification (Modena-PSV specification).
 
-Every figure in these notes is release 1.1's. Each comes from the hand-off tables in
-``build/handoff/`` that ``make release`` wrote on a clean clone of commit ``5c12dad``
-(the release run, ``SIGNOFF PASS`` at both levels), and each section names the table to
-read. The one exception is the reconvergence credit of the outputs and the readings in
-``sdc_timing.csv`` that go with it. The release run's own SDC files carry no credit, so
-those figures come from the SDC files and tables written again with the credit by ``make
-handoff-sdc handoff-tables`` from that run's final databases, sign-off parasitics and
-sign-off reports. Every other table of that rewrite gives the release run's figures.
+Every figure in these notes is release 1.2's and comes from the release run of
+``b021942``, which ran ``make release`` on a clean clone of that commit and signed off
+both levels (``SIGNOFF PASS``). Each section names the table or report to read. Most
+figures are read from the hand-off tables in ``build/handoff/``, the rest from the
+run's sign-off reports (``build/signoff/psv_top/report.json`` and
+``build/signoff/psv_warp/report.json``) and its logs in ``build/release/``. The run
+passed every own check but stopped at the test of its hand-off SDC check, whose case
+without the credit no longer read below zero on release 1.2's layout. That test was
+fixed in ``aebf56f``, and the hand-off steps after the copy of the views were run again
+on the run's databases, which wrote the same tables and then ``manifest.csv``. Release
+1.1's figures, from the release run of ``5c12dad``, appear only under Changes from
+release 1.1.
 
 Views
 -----
 
 ``make release`` rebuilds both levels from a clean checkout, signs both off, runs the
 project's own checks and then writes the views below. It stops at the first level
-whose layout or sign-off fails and never writes views of a failed design.
+whose layout or sign-off fails and never writes views of a failed design. It writes
+``manifest.csv`` last, once every earlier step has passed, so a folder without it is
+not a release.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +46,7 @@ whose layout or sign-off fails and never writes views of a failed design.
    * - Partition
      - ``psv_warp.lef``, ``psv_warp.gds``, ``psv_warp_SS.lib``, ``psv_warp_TT.lib``,
        ``psv_warp_FF.lib``
-   * - Final netlists with scan
+   * - Final netlists with scan and spare cells
      - ``psv_top.v`` (the partitions as instances) and ``psv_warp.v``
    * - Parasitics of every sign-off corner
      - ``psv_top_SS.spef`` to ``psv_top_FF.spef``, ``psv_warp_SS.spef`` to ``psv_warp_FF.spef``
@@ -61,7 +68,6 @@ files are sign-off's own extraction. The kit has one set of extraction rules, so
 level's three SPEF files are the same. The GDS holds the eight partitions with their
 cells, and the 64 SRAM cells ``fakeram_256x128`` stay empty, because the kit has no
 layout for them.
-
 Outline and partitions
 ----------------------
 
@@ -138,11 +144,12 @@ rail has as many feed points there as in the sign-off configuration.
 
 ``power.csv`` gives each rail's bumps, feed points, current and worst drop. VDD has
 210 bumps with 2,110 feed points and VSS 180 bumps with 1,904. Each rail carries
-478.8 mA at 0.7 V, for 335.2 mW on the workload at TT with the partitions. The drop is
-1.20% on VDD (worst in ``u_warp3``) and 1.28% on VSS (worst in ``u_warp7``), and the
-partition adds its own 0.27%, so the worse rail drops 1.55% in all against the 2.5%
-limit. The top's VSS drop has 0.22 points in hand against its 1.5% share, so keep to
-the bump plan.
+482.0 mA at 0.7 V, for 337.4 mW on the workload at TT with the partitions. The drop is
+1.20% on VDD (worst in ``u_warp3``) and 1.29% on VSS (worst in ``u_warp7``). The
+partition's own sign-off reads 0.30% on its worse rail (VDD, 0.29% on VSS), so the
+worse rail drops 1.58% in all against the 2.5% limit (``make targets`` in the release
+run, ``build/release/targets.log``). The top's VSS drop has 0.21 points in hand
+against its 1.5% share, so keep to the bump plan.
 
 Clocks and port budgets
 -----------------------
@@ -179,21 +186,22 @@ budgets hold when your clock reaches the registers outside the block at that tim
      - ``hclk`` mean
      - Partition ``clk`` mean (its own pin)
    * - SS
-     - 562.9 ps
-     - 153.6 ps
-     - 178.6 ps
+     - 564.0 ps
+     - 152.7 ps
+     - 182.5 ps
    * - TT
-     - 451.3 ps
-     - 119.8 ps
-     - 137.6 ps
+     - 449.1 ps
+     - 118.9 ps
+     - 141.1 ps
    * - FF
-     - 386.8 ps
-     - 100.8 ps
-     - 115.2 ps
+     - 383.3 ps
+     - 99.7 ps
+     - 118.4 ps
 
-The partition pins are clocked at 370.8 to 393.5 ps at SS from ``clk`` (237.4 to
-286.7 ps at FF), so that with the partition's own 178.6 ps behind each pin its
-registers are clocked with the hub's.
+The partition pins are clocked at 362.9 to 379.9 ps at SS from ``clk`` (241.0 to
+279.2 ps at FF), so that with the partition's own 182.5 ps behind each pin its
+registers are clocked with the hub's. These arrivals come from ``make clock-trees`` on
+the release run's databases.
 
 The hand-off SDC files need neither the sign-off installation nor its helper. Sign-off
 times each budget against one register whose arrival is nearest the mean at every
@@ -222,8 +230,8 @@ register's clock path and the launching register's share wires and cells, the ti
 takes back the pessimism of counting the shared part late for one and early for the
 other (clock reconvergence pessimism removal). A number in an SDC file can't follow the
 launching register, so without a credit the files read outputs tighter than sign-off.
-In the release run's own files the top's output hold at FF read -2.1 ps (voxel link),
-where sign-off reads +28.9 ps.
+Without the credit the top's output hold at FF reads +3.2 ps (voxel link), where
+sign-off reads +43.6 ps for that group.
 
 Each output group therefore carries the credit that holds for every register behind
 it. For each register whose output reaches a port of the group (for a port that a
@@ -247,28 +255,28 @@ that the credit is taken at. ``func`` and ``shift`` have the same credits.
    * - Feature streams
      - ``feat*_ready``
      - ``clk``
-     - ``clock_trunk14153/Y``
-     - 5.0 / 3.3 / 2.5 ps
+     - ``clock_trunk12883/Y``
+     - 4.9 / 3.3 / 2.5 ps
    * - Voxel link
      - ``vox_valid``, ``vox_data``
      - ``clk``
-     - ``clock_hub14150/Y``
-     - 32.9 / 26.4 / 22.7 ps
+     - ``clock_hub12880/Y``
+     - 33.0 / 25.9 / 21.9 ps
    * - AHB-Lite
      - ``hrdata``, ``hreadyout``, ``hresp``, ``hirq``
      - ``hclk``
-     - ``clock_branch14155/Y``
-     - 16.6 / 12.8 / 10.6 ps
+     - ``clock_branch12886/Y``
+     - 16.4 / 12.6 / 10.5 ps
    * - Scan, chains 0 to 214
      - ``scan_out``
      - ``clk``
-     - ``clock_trunk14153/Y``
-     - 5.0 / 3.3 / 2.5 ps
+     - ``clock_trunk12883/Y``
+     - 4.9 / 3.3 / 2.5 ps
    * - Scan, chain 215
      - ``scan_out[215]``
      - ``hclk``
-     - ``clock_branch14155/Y``
-     - 16.6 / 12.8 / 10.6 ps
+     - ``clock_branch12886/Y``
+     - 16.4 / 12.6 / 10.5 ps
 
 The feature ready outputs and 192 of the scan chains come from the partitions, whose
 clock pins leave the trunk before the hub, so those groups share little of the
@@ -279,23 +287,30 @@ reference's path. The partition's own files carry these credits:
 
    * - Partition's output group
      - Ports
+     - Last shared pin at SS / TT / FF
      - Credit at SS / TT / FF
    * - Configuration bus
      - ``cfg_rdata``
-     - 4.8 / 13.2 / 11.2 ps
+     - ``clock_quarter6519/Y`` / ``clock_branch6487/Y`` / ``clock_root6523/Y``
+     - 17.4 / 19.8 / 2.4 ps
    * - Feature stream
      - ``feat_ready``
-     - 16.0 / 3.2 / 2.4 ps
+     - ``clock_root6523/Y``
+     - 4.8 / 3.1 / 2.4 ps
    * - Results and status
      - ``res_valid``, ``res_data``, ``sts_*``
-     - 4.8 / 3.2 / 2.4 ps
+     - ``clock_root6523/Y``
+     - 4.8 / 3.1 / 2.4 ps
    * - Scan
      - ``scan_out``
-     - 4.8 / 3.2 / 2.4 ps
+     - ``clock_root6523/Y``
+     - 4.8 / 3.1 / 2.4 ps
 
-The partition's reference register at SS stands on another branch than at TT and FF,
-so the shared pin and the credits differ by corner. With the credits the worst output
-readings of the ``func`` files are:
+The partition's reference register stands in the config block at SS and TT and in the
+result block at FF, so at SS and TT the configuration bus shares more of its clock
+path and takes a larger credit.
+
+With the credits the worst output readings of the ``func`` files are:
 
 .. list-table::
    :header-rows: 1
@@ -304,40 +319,41 @@ readings of the ``func`` files are:
      - Output setup without credit / with / sign-off
      - Output hold without credit / with / sign-off
    * - ``psv_top_func_SS.sdc``
-     - +10.5 / +43.4 / +49.9 ps
-     - +33.8 / +66.7 / +79.3 ps
+     - +71.2 / +76.1 / +88.2 ps
+     - +42.6 / +75.6 / +76.8 ps
    * - ``psv_top_func_TT.sdc``
-     - +162.6 / +165.9 / +166.0 ps
-     - +11.3 / +37.7 / +56.8 ps
+     - +208.5 / +211.8 / +211.9 ps
+     - +17.8 / +43.7 / +59.5 ps
    * - ``psv_top_func_FF.sdc``
-     - +234.9 / +237.4 / +237.5 ps
-     - -2.1 / +20.6 / +28.9 ps
+     - +283.1 / +285.6 / +285.6 ps
+     - +3.2 / +25.1 / +33.4 ps
    * - ``psv_warp_func_SS.sdc``
-     - +60.2 / +65.0 / +69.4 ps
-     - +59.0 / +63.8 / +63.9 ps
+     - +63.3 / +68.1 / +68.2 ps
+     - +56.9 / +61.7 / +61.8 ps
    * - ``psv_warp_func_TT.sdc``
-     - +119.7 / +122.9 / +122.9 ps
-     - +34.8 / +38.0 / +38.0 ps
+     - +120.2 / +123.3 / +123.4 ps
+     - +34.2 / +37.3 / +37.4 ps
    * - ``psv_warp_func_FF.sdc``
-     - +151.2 / +153.6 / +153.6 ps
-     - +20.0 / +22.4 / +22.4 ps
+     - +150.6 / +153.0 / +153.0 ps
+     - +19.3 / +21.7 / +21.7 ps
 
-The ``shift`` files read the same hold, and setup of at least 7,202 ps at the top and
-2,282 ps in the partition. Every reading is positive. The widest remaining gap is the
-voxel link at SS, 26.9 ps tighter than sign-off, because some of its registers leave
-the reference's path at the hub.
+The ``shift`` files read the same hold, and setup of at least 7,264 ps at the top and
+2,290 ps in the partition. Every reading is positive, with the credit and without it.
+The widest remaining gap is the voxel link's hold at TT, 21.9 ps tighter than
+sign-off, because some of its registers leave the reference's path at the hub. In the
+partition it is the setup of the scan outputs at TT, 15.6 ps tighter.
 
 No register outside the block stands on the block's clock wires, so the credit is the
 claim that your register that captures an output varies with the block's clock path up
 to the group's shared pin. Sign-off made the same claim when it timed the outputs
-against the reference register. You keep it true when you clock those registers from
-the source that drives ``clk`` (or ``hclk``), balance them to the mean arrival of
+against the reference register. You keep it true when you clock those registers from the
+source that drives ``clk`` (or ``hclk``), balance them to the mean arrival of
 ``clock_arrival.csv`` and count every variation of your own tree as your own
-uncertainty. If a group's capture clock comes from another source, or from a tree
-whose delay does not track the block's, the credit is not yours to take. Read
+uncertainty. If a group's capture clock comes from another source, or from a tree whose
+delay does not track the block's, the credit is not yours to take. Read
 ``uncredited_slack_ps`` for that group instead, or time the outputs with propagated
 clocks against sign-off's constraints. Without the credit the voxel link's hold at FF
-reads -2.1 ps.
+reads +3.2 ps.
 
 Resets
 ------
@@ -354,15 +370,72 @@ Scan
 The block has 216 chains. Bits 24 i to 24 i + 23 belong to partition i, and bits 192 to
 215 to the hub. Every chain but chain 215 is clocked by ``clk``, and chain 215 by
 ``hclk``. No chain inverts. ``scan_chains.csv`` gives each chain's ports, length and
-clock, as traced through the final netlists. The partitions' 192 chains hold 241 or
-242 flops each, the hub's 23 core chains 278 or 279 and chain 215 136, which is 52,830
-scan flops. Every chain traced complete and none inverts.
+clock, as traced through the final netlists. The partitions' 192 chains hold 244 or 245
+flops each, the hub's 23 core chains 282 or 283 and chain 215 140, which is 53,544
+scan flops. Every chain traced complete and none inverts. The spare flops are part of
+these counts, 78 in each partition and 90 in the hub (see Spare cells).
 
 To shift, hold ``scan_en`` high, run ``clk`` and ``hclk`` at the ``shift`` period of
 10 ns or slower, drive ``scan_in`` and sample ``scan_out``. A chain's first bit appears
 after as many cycles as the chain has flops. The project's scan check shifts every
 chain of the final netlists this way, with both clocks from one 10 ns source and every
-other input low.
+other input low. In the release run it shifted all 24 chains of the partition and
+all 216 of the block (``build/release/scan-shift-warp.log`` and
+``scan-shift-top.log``).
+
+Spare cells
+-----------
+
+Both levels hold groups of 16 spare cells for a later change in metal only, all LVT and
+named ``spare_NN_*`` after their group: two ``SDFHx1`` scan flops, three ``NAND2x1``,
+three ``NOR2x1``, three ``INVx1``, two ``AOI22x1``, one ``OAI22x1``, one ``BUFx2`` and
+one ``TIELOx1``. The placement rules are in the specification (Modena-PSV specification,
+section Spare cells). The figures below are from ``make spare-cells`` on the final
+layouts of the release run (``build/release/spare-cells.log``) and from the hand-off
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``psv_warp``
+     - ``psv_top``
+   * - Groups
+     - 39, on a grid over the logic band and down the pin channels, 3 of them in the
+       config block
+     - 45, 41 of them on a grid of 21 by 2 along the hub strip, 2 in the AHB block and
+       the bridge's fabric half (``hclk``) and 2 among the register block, sequencer
+       and the bridge's core half
+   * - Spare cells, share of the level's cells without taps
+     - 624, 2.01% of 31,111
+     - 720, 1.93% of 37,402
+   * - Spare flops
+     - 78
+     - 90, 4 of them on ``hclk``
+   * - Distance from a logic cell to a group, median / 99% / worst
+     - 6.8 / 17.0 / 21.9 um
+     - 9.6 / 17.6 / 18.8 um
+   * - Groups inside a register block's box
+     - 3 in the config block
+     - 3 in the AHB block and the bridge, 2 of them on ``hclk``
+
+In ``psv_top.v`` and ``psv_warp.v`` every input of a spare gate and the D pin of every
+spare flop are tied low through the group's own ``TIELOx1`` (instance ``spare_NN_tie``,
+net ``spare_NN_low``), and the outputs of the spare gates are left unconnected. This is
+intended. Your lint, netlist or electrical checks will report these cells as constant
+inputs and floating outputs, and you can waive them by the ``spare_`` prefix. Keep the
+cells if a flow of yours reads the netlists (for example, set ``dont_touch`` on
+``spare_*`` before an optimization that removes unloaded cells), because a change in
+metal only needs them where they stand in the GDS.
+
+The spare flops are working scan flops. Each is clocked from the leaf of the tree that
+covers it (``hclk`` in the AHB block and the bridge's fabric half, ``clk`` elsewhere),
+takes ``scan_en`` and sits in a chain of its domain, so its QN drives the next bit of the
+chain. In ``func`` mode a spare flop captures 0 from its tie, and in ``shift`` it is an
+ordinary chain bit. The spare gates and ties are ``dont_touch`` in the flow, but the
+flops are not, so timing repair has sized some of them up. The hand-off netlists hold
+2 of the partition's 78 as ``SDFHx2``, and 6 of the top's 90 as ``SDFHx2`` to
+``SDFHx4``.
 
 Threshold voltages
 ------------------
@@ -370,25 +443,47 @@ Threshold voltages
 The block uses RVT and LVT cells only. ``vt_mix.txt`` gives each level's cell count
 and area by threshold voltage and by class, from the final netlists, with taps and fill
 from the final DEFs and areas from the kit's LEF. Flops are the cells with a clock pin
-other than clock gates. The clock tree is every cell that the clock ports reach through
+other than clock gates, so they include the spare flops, and the other spare cells
+count as other logic. The clock tree is every cell that the clock ports reach through
 buffers, inverters and clock gates, which at the top includes the partitions' clock
-delay buffers. Each level's tree has 446 cells. Hold buffers are the instances named
-``hold`` and a number. The top's 45,088 cells (taps included, fill and decap not) are
-39.9% RVT and 60.1% LVT by count (29.8% and 70.2% of their area), and the partition's
-34,188 cells 49.5% and 50.5% (36.4% and 63.6%). The flops are LVT in both levels but
-for seven of the top's. The SLVT row reads 0 in both levels. ``slvt.txt`` gives
-the SLVT count of every netlist, DEF, GDS, abstract and Liberty of both levels, and the
-run fails on any.
+delay buffers. Hold buffers are the instances named ``hold`` and a number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, taps included, fill and decap not
+     - ``psv_top``
+     - ``psv_warp``
+   * - Cells
+     - 45,964
+     - 34,891
+   * - RVT / LVT by count
+     - 38.2% / 61.8%
+     - 43.2% / 56.8%
+   * - RVT / LVT by area
+     - 27.7% / 72.3%
+     - 31.4% / 68.6%
+   * - Flops
+     - 6,640, all LVT but seven
+     - 5,864, all LVT
+   * - Clock tree cells
+     - 521
+     - 455
+
+The top's tree splits every clock gate whose gated word carries over 20 fF between two
+gates on the same branch, so ``psv_top.v`` holds 368 clock gates (ICG cells). The SLVT
+row reads 0 in both levels. ``slvt.txt`` gives the SLVT count of every netlist, DEF,
+GDS, abstract and Liberty of both levels, and the run fails on any.
 
 Throughput
 ----------
 
 Sign-off runs the bench's workload on the final top netlist as well as on the RTL.
-``throughput.csv`` gives the ``FIGURE`` lines of each run. Every gate-level run (``ones`` and
-seeds 1 to 3) and the RTL run printed 0.9393 voxels per cycle, 32,705 cycles for
-30,720 voxels at 16 lanes. Note that the gate-level runs have no cell
-delays, so they show that the netlist keeps the RTL's cycle behaviour and say nothing
-about timing.
+``throughput.csv`` gives the ``FIGURE`` lines of each run. Every gate-level run
+(``ones`` and seeds 1 to 3) and the RTL run printed 0.9393 voxels per cycle, 32,705
+cycles for 30,720 voxels at 16 lanes. Note that the gate-level runs have no cell delays,
+so they show that the netlist keeps the RTL's cycle behaviour and say nothing about
+timing.
 
 Estimates
 ---------
@@ -405,65 +500,70 @@ therefore an estimate:
 Because the kit has no SRAM layout, the SRAM cells in the GDS are empty, and nothing
 inside their footprints has been checked for design rules or connectivity.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 (commit ``5c12dad``) rebuilds the clock trees of both levels and changes
-nothing of the RTL, the ports, the outline, the bump plan or the budgets. If you
-integrated release 1.0, the following moved:
+Release 1.2 (commit ``b021942``) adds spare cells to both levels' base layers and
+splits the top's clock gates that drive more than 20 fF, and it changes nothing of the
+RTL, the ports, the outline, the bump plan or the budgets. If you integrated release
+1.1, the following moved (release run of ``b021942`` against that of ``5c12dad``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ``clk`` mean arrival, SS / TT / FF
-     - 613.2 / 462.3 / 377.0 ps
      - 562.9 / 451.3 / 386.8 ps
+     - 564.0 / 449.1 / 383.3 ps
    * - ``hclk`` mean arrival, SS / TT / FF
-     - 191.3 / 145.0 / 119.5 ps
      - 153.6 / 119.8 / 100.8 ps
+     - 152.7 / 118.9 / 99.7 ps
    * - Partition ``clk`` mean from its pin, SS / TT / FF
-     - 313.0 / 236.7 / 194.6 ps
      - 178.6 / 137.6 / 115.2 ps
+     - 182.5 / 141.1 / 118.4 ps
    * - Partition pins from ``clk`` at SS
-     - 288.1 to 362.9 ps
      - 370.8 to 393.5 ps
+     - 362.9 to 379.9 ps
    * - Power at TT on the workload
-     - 346.9 mW
      - 335.2 mW
-   * - Drop at the top, VDD / VSS
-     - 1.24% / 1.33%
-     - 1.20% / 1.28%
-   * - Top's cells with taps
-     - 42,327
-     - 45,088
+     - 337.4 mW
+   * - Drop at the top, VDD / VSS, and in the partition
+     - 1.20% / 1.28%, 0.27%
+     - 1.20% / 1.29%, 0.30%
+   * - Cells with taps, top / partition
+     - 45,088 / 34,188
+     - 45,964 / 34,891
+   * - Clock tree cells, top / partition
+     - 446 / 446
+     - 521 / 455
+   * - Clock gates at the top
+     - 243
+     - 368
+   * - Scan flops, and flops in each chain of a partition / the hub / chain 215
+     - 52,830, 241 or 242 / 278 or 279 / 136
+     - 53,544, 244 or 245 / 282 or 283 / 140
+   * - Top's worst output hold at FF in the hand-off SDC files
+     - -2.1 ps, as the release run wrote them without the credit
+     - +25.1 ps with the credit (+3.2 ps without)
 
-The budgets themselves are unchanged, but the hand-off SDC files give every delay as
-a number counted from the clock edge at the port, so read release 1.1's files, not
-release 1.0's. At FF the top's mean arrival is 9.8 ps later than in release 1.0,
-because more of the new tree's delay lies in long repeated wires on M6 and M7, whose
-delay falls less from SS to FF than a cell's (run record of the clock trees). The
-partition's pins are clocked later although its own tree is shorter, because its
-registers stand where they did relative to the hub's.
+The top's hand-off SDC files now carry the reconvergence credit as the release run
+writes them. Release 1.1's credits were written afterwards from that run's databases,
+so read release 1.2's files, not release 1.1's. The spare flops lengthen every chain,
+so scan patterns made for release 1.1 do not fit release 1.2's chains.
 
 What is open
 ------------
 
-- The hand-off SDC files read outputs up to 26.9 ps tighter than sign-off (voxel link
-  at SS), because each group carries its least credit. The credit rests on the
-  assumption given under Reconvergence credit of the outputs, and without it the voxel
-  link's hold at FF reads -2.1 ps.
-- The partition's own hold slack at FF is +6.9 ps, only a little more than the 4 to
+- The hand-off SDC files read outputs up to 21.9 ps tighter than sign-off (voxel link's
+  hold at TT), because each group carries its least credit. The credit rests on the
+  assumption given under Reconvergence credit of the outputs, and without it the
+  voxel link's hold at FF reads +3.2 ps.
+- The partition's own hold slack at FF is +7.7 ps, only a little more than the 4 to
   6 ps by which flat timing has been seen to read a block's hold lower than the block
-  alone. Flat timing of the final top read the partitions' register paths at +8.1 ps
-  for hold at FF, in both modes.
-- Flat timing of the final top reads 3 port-path hold ends at FF below zero on ``clk``
-  (worst -0.8 ps, ``feat7_data[0]`` into ``u_warp7``), in both modes. That session counts
-  port delays from the clock edge, without the reference register's arrival. Sign-off,
-  which counts from it, reads the top's port hold at FF positive (inputs +10.3 ps,
-  outputs +28.9 ps).
-- The mean ``clk`` arrival at the top's registers is 562.9 ps at SS, above release
+  alone. Flat timing of the final top read the partitions' register paths at +8.5 ps
+  for hold at FF, in both modes (``build/release/flat-timing.log``).
+- The mean ``clk`` arrival at the top's registers is 564.0 ps at SS, above release
   1.1's goal of 450 ps. A later release that shortens it moves the reference of every
   ``clk`` port budget, so read the arrivals of the release that you integrate.

@@ -57,8 +57,8 @@ flop's D is on the group's tie and every gate output is open, the flops' clock p
 scan enable and chain pins, the share of the cells, the distance from every logic
 cell (all cells but buffers, inverters, ties and physical cells) to the nearest spare
 cell, and the groups inside each register block. ``make test-spare-cells`` removes
-ten of the partition's groups from its DEF, and the check then fails on 857 logic
-cells beyond 25 um and on a share of 1.24% (seen on the first spare trial).
+ten of the partition's groups from its DEF, and the check then fails on 403 logic
+cells beyond 25 um (worst 28.1 um) and on a share under 1.5% (release run).
 
 Two things in the flow had to change for the spares. The scan stitch's sweep of idle
 repeaters removed the spare ``BUFx2``, whose output is open, and now passes over
