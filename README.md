@@ -52,7 +52,7 @@ final DEF and the top's placed DEF came out byte-equal to release 1.1's).
   20 fF (125 words, against 8 at 24 fF). Every other check of that top run that
   finished had passed, and its DRC was stopped.
 - The top's DRC with seeds 2 and 3 on the final layout of that run was started after it; its outcome is not in yet.
-- `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `95419dd` (422 s) and on `ff268e7` (1,714 s beside the release run).
+- `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `95419dd` (422 s), on `ff268e7` (1,714 s beside the release run) and on `8263900` (692 s beside two DRC runs); later commits change documents only.
 - `signoff/pending` holds five rows: the two of release 1.1 with this run's figures,
   and three of release 1.2 (the top's clock power, the top's hold at FF and the
   partition's SRAM hold buffers).
