@@ -193,8 +193,8 @@ Commit        Outcome
 
 Each run took the partition to the same final DEF (SHA-256 ``2b0b5124...``). The top's
 DRC on the final layout of ``b021942``: the release run's own draw passed (720
-windows). Seeds 2 and 3 were started on that layout, and their outcome is given in
-the README.
+windows), and so did seeds 2 and 3 on that layout (720 of 3,600 windows each, no
+marker beyond the 17 stock rules, at ``-j 6`` side by side).
 
 What failed or was not checked
 ------------------------------

@@ -51,7 +51,7 @@ final DEF and the top's placed DEF came out byte-equal to release 1.1's).
   TT behind one unsplit gate (limit 60), so `b021942` splits every gated word over
   20 fF (125 words, against 8 at 24 fF). Every other check of that top run that
   finished had passed, and its DRC was stopped.
-- The top's DRC with seeds 2 and 3 on the final layout of that run was started after it; its outcome is not in yet.
+- The top's DRC with seeds 2 and 3 on the final layout of that run passed (`signoff run signoff/psv_top.toml --only drc --seed N -j 6`, 720 of 3,600 windows each, no marker beyond the 17 stock rules), so three draws cover at most three fifths of the top's windows.
 - `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `95419dd` (422 s), on `ff268e7` (1,714 s beside the release run) and on `8263900` (692 s beside two DRC runs); later commits change documents only.
 - `signoff/pending` holds five rows: the two of release 1.1 with this run's figures,
   and three of release 1.2 (the top's clock power, the top's hold at FF and the
@@ -103,7 +103,8 @@ Open:
 - the pin and top-mean targets of release 1.1 (pending);
 - the partition's input-port hold buffers rose from 449 to 519 with the higher final
   hold margin (8.5 ps);
-- each DRC draw checks a fifth of the top's windows;
+- each DRC draw checks a fifth of the top's windows, and the three draws on release
+  1.2's final layout leave at least two fifths unchecked;
 - the SRAM model is typical-only, so every SRAM-dependent figure is an estimate.
 
 ## Release 1.2.1 (ECO-1), in progress
