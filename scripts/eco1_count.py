@@ -865,7 +865,55 @@ def run_level(level, library, before_path, after_path, mutate):
                       "equal, " + ", ".join(f"{count} {method}" for method, count in
                                             sorted(Counter(proofs.get(name, "-") for name in owned).items()))),
         })
-    return rows, failed
+    return rows, failed, (before, netlist, results)
+
+
+# Net of the changed netlist as the layout stage finds it: the pin that drives
+# it in the release netlist, an input port, or a cell that the ECO adds
+def net_reference(before, netlist, net):
+    if net in netlist.driver:
+        name, pin = netlist.driver[net]
+        if name not in before.instances:
+            return ["cell", name, pin]
+        return ["pin", name, pin, net]
+    if net in netlist.inputs:
+        return ["port", net]
+    sys.exit(f"eco1_count: net {net} has no driver")
+
+
+def tcl_word(text):
+    return "{" + text + "}" if re.search(r"[\s\[\]$;{}\\\"]", text) else text
+
+
+def tcl_list(items):
+    return " ".join("{" + tcl_list(item) + "}" if isinstance(item, list) else tcl_word(str(item)) for item in items)
+
+
+# Edit list of one level for its layout stage: every added cell with the nets
+# on its pins, then every rewired pin with its old and new net
+def write_edits(path, level, before, netlist, results):
+    lines = [f"# ECO-1 edit list of {level}, written by scripts/eco1_count.py from the release and patched netlists",
+             "# cells: item name kind master output {pin net ...}; rewires: item instance pin old new",
+             "# a net is {pin INSTANCE PIN NET} (its driver and name in the release netlist), {port NAME} or {cell NAME PIN}"]
+    cells, rewires = [], []
+    for item, _, eco, _ in results:
+        for name, kind, _ in eco.added:
+            master, pins = netlist.instances[name]
+            output = SPARES[kind][2]
+            inputs = []
+            for pin in SPARES[kind][1]:
+                if pin in pins and pins[pin][0] is not None:
+                    if kind == "SDFH" and pin == "D":
+                        continue
+                    inputs += [pin, net_reference(before, netlist, pins[pin][0])]
+            cells.append([item, name, kind, master, output, inputs])
+        for name, pin, old, new in eco.rewired:
+            old_reference = net_reference(before, before, old) if old is not None else ["none"]
+            rewires.append([item, name, pin, old_reference, net_reference(before, netlist, new)])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+        handle.write("set eco1_cells {\n" + "".join(f"  {{{tcl_list(cell)}}}\n" for cell in cells) + "}\n")
+        handle.write("set eco1_rewires {\n" + "".join(f"  {{{tcl_list(rewire)}}}\n" for rewire in rewires) + "}\n")
 
 
 def main():
@@ -876,12 +924,15 @@ def main():
     parser.add_argument("--csv", required=True)
     parser.add_argument("--text", required=True)
     parser.add_argument("--mutate", action="store_true", help="build item 2 with a wrong gate, which must fail")
+    parser.add_argument("--edits", help="folder for each level's edit list, eco1_LEVEL.tcl")
     args = parser.parse_args()
 
     library = Library(args.liberty)
     rows, failed = [], []
     for level, (before, after) in (("psv_top", args.top), ("psv_warp", args.warp)):
-        level_rows, level_failed = run_level(level, library, before, after, args.mutate)
+        level_rows, level_failed, (release, changed, results) = run_level(level, library, before, after, args.mutate)
+        if args.edits and not level_failed:
+            write_edits(f"{args.edits}/eco1_{level}.tcl", level, release, changed, results)
         rows += level_rows
         failed += level_failed
 

@@ -50,12 +50,15 @@ $(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_synthesis_rules,$(level))))
 
 eco1-synth: $(addprefix eco1-synth-,$(ECO1_LEVELS))
 
-# Count the cells of each item against the release 1.2 netlists
+# Count the cells of each item against the release 1.2 netlists, and write
+# each level's edit list for its layout stage
+$(ECO1_DIR)/eco1_psv_top.tcl $(ECO1_DIR)/eco1_psv_warp.tcl: $(ECO1_DIR)/count.csv
+
 $(ECO1_DIR)/count.csv: scripts/eco1_count.py $(foreach level,$(ECO1_LEVELS),$(ECO1_SYNTH)/$(level)/$(level).v $(BUILD_DIR)/$(level)/synth/$(level).v)
 	$(PIN) python3 scripts/eco1_count.py --liberty $(LIB_DIR)/SS \
 	  --warp $(BUILD_DIR)/psv_warp/synth/psv_warp.v $(ECO1_SYNTH)/psv_warp/psv_warp.v \
 	  --top $(BUILD_DIR)/psv_top/synth/psv_top.v $(ECO1_SYNTH)/psv_top/psv_top.v \
-	  --csv $@ --text $(ECO1_DIR)/count.txt
+	  --csv $@ --text $(ECO1_DIR)/count.txt --edits $(ECO1_DIR)
 
 eco1-count: $(ECO1_DIR)/count.csv
 
@@ -81,7 +84,7 @@ $(ECO1_WARP)/final.odb: flow/psv_warp/eco1.tcl $(PSV_WARP_CORNERS) $(PSV_WARP_BU
 
 eco1-warp: $(ECO1_WARP)/final.odb
 	@$(MAKE) --no-print-directory PSV_WARP_BUILD=$(ECO1_WARP) -o $(ECO1_WARP)/final.odb \
-	  $(ECO1_WARP)/final.gds $(addprefix $(ECO1_WARP)/views/psv_warp,.lef _SS.lib _TT.lib _FF.lib)
+	  $(ECO1_WARP)/final.gds $(addprefix $(ECO1_WARP)/views/psv_warp,.lef .gds _SS.lib _TT.lib _FF.lib)
 
 # Layers of the partition's GDS that ECO-1 changed, the masks to remake
 eco1-masks-warp: $(ECO1_WARP)/final.gds $(PSV_WARP_BUILD)/final.gds
@@ -100,3 +103,28 @@ eco1-paths-warp:
 	    || { tail -n 20 $(ECO1_WARP)/paths_$$corner.log; exit 1; }; \
 	  grep "^eco paths" $(ECO1_WARP)/paths_$$corner.log; \
 	done
+
+# ECO-1 at the top on release 1.2's final top, with the partition's ECO views:
+# the stage, then its GDS and views by the level's own rules
+ECO1_TOP := $(BUILD_DIR)/psv_top_eco1
+ECO1_WARP_VIEWS := $(ECO1_WARP)/views
+.PHONY: eco1-top eco1-masks-top
+$(ECO1_TOP)/final.odb: flow/psv_top/eco1.tcl $(PSV_TOP_CORNERS) $(PSV_TOP_BUILD)/final.odb $(ECO1_DIR)/eco1_psv_top.tcl \
+  $(addprefix $(ECO1_WARP_VIEWS)/psv_warp,.lef _SS.lib _FF.lib)
+	@mkdir -p $(ECO1_TOP)/logs $(ECO1_TOP)/reports
+	@echo "eco1: top stage started, log in $(ECO1_TOP)/logs/eco1.log"
+	@$(psv_top_corner_env) PSV_TOP_BUILD=$(ECO1_TOP) ECO1_START=$(PSV_TOP_BUILD)/final.odb ECO1_EDITS=$(ECO1_DIR)/eco1_psv_top.tcl \
+	  PSV_WARP_LEF=$(ECO1_WARP_VIEWS)/psv_warp.lef PSV_WARP_LIBS=$(ECO1_WARP_VIEWS)/psv_warp_SS.lib \
+	  PSV_WARP_FAST_LIBS=$(ECO1_WARP_VIEWS)/psv_warp_FF.lib \
+	  $(PSV_TOP_RUN) flow/psv_top/eco1.tcl > $(ECO1_TOP)/logs/eco1.log 2>&1 \
+	  || { tail -n 20 $(ECO1_TOP)/logs/eco1.log; echo "eco1: top stage failed"; exit 1; }
+	@grep -E "^(eco1|timing|drc)" $(ECO1_TOP)/logs/eco1.log
+
+eco1-top: $(ECO1_TOP)/final.odb
+	@$(MAKE) --no-print-directory PSV_TOP_BUILD=$(ECO1_TOP) PSV_WARP_READY=$(ECO1_WARP_VIEWS) -o $(ECO1_TOP)/final.odb \
+	  $(ECO1_TOP)/final.gds $(addprefix $(ECO1_TOP)/views/psv_top,.lef _SS.lib _TT.lib _FF.lib)
+
+# Layers of the top's GDS that ECO-1 changed, partitions included
+eco1-masks-top: $(ECO1_TOP)/final.gds $(PSV_TOP_BUILD)/final.gds
+	@$(PIN) python3 scripts/gds_layer_diff.py --before $(PSV_TOP_BUILD)/final.gds --after $(ECO1_TOP)/final.gds \
+	  --top psv_top --out $(ECO1_TOP)/masks.csv

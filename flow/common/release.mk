@@ -33,7 +33,7 @@ HANDOFF_TOP_BUMPS ?= $(HANDOFF_TOP_BUILD)/reports/bumps.csv
 HANDOFF_TOP_SIGNOFF ?= build/signoff/psv_top
 HANDOFF_TOP_GATESIM ?= $(HANDOFF_TOP_SIGNOFF)/gatesim/final
 HANDOFF_TOP_BENCH ?= $(HANDOFF_TOP_SIGNOFF)/bench
-HANDOFF_TOP_CONFIG ?= signoff/psv_top.toml
+HANDOFF_TOP_CONFIG ?= signoff/psv_top.common.toml
 
 HANDOFF_WARP_BUILD ?= build/psv_warp
 HANDOFF_WARP_DB ?= $(HANDOFF_WARP_BUILD)/final.odb

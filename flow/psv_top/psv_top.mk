@@ -51,7 +51,7 @@ $(PSV_TOP_BUILD)/2_pdn.odb: $(PSV_TOP_SCRIPTS)/pdn.tcl $(PSV_TOP_SCRIPTS)/bumps.
 # Copy the bump feed points into the sign-off configuration
 .PHONY: psv_top-power-sources
 psv_top-power-sources: $(PSV_TOP_BUILD)/2_pdn.odb
-	python3 scripts/power_sources.py --sources $(PSV_TOP_BUILD)/reports/power_sources.toml --config signoff/psv_top.toml
+	python3 scripts/power_sources.py --sources $(PSV_TOP_BUILD)/reports/power_sources.toml --config signoff/psv_top.common.toml
 
 $(PSV_TOP_BUILD)/3_place.odb: $(PSV_TOP_SCRIPTS)/place.tcl $(PSV_TOP_SCRIPTS)/hub.tcl $(PSV_TOP_SCRIPTS)/scan.tcl flow/common/scan_stitch.tcl \
   flow/common/spares.tcl $(PSV_TOP_SCRIPTS)/setup.tcl $(LAYOUT_HOOKS) $(PSV_TOP_BUILD)/clock_plan.sha $(PSV_TOP_SDC) $(PSV_WARP_LIBS) $(PSV_TOP_BUILD)/2_pdn.odb
