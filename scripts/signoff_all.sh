@@ -35,6 +35,42 @@ step() {
   fi
 }
 
+# Run steps in the background, each with its own log, and collect them later
+# with join_chain. Each step is a name, a colon and a command line.
+chain_pid=
+chain_start() {
+  local chain=$1
+  shift
+  (
+    passed=0
+    failed=0
+    failures=()
+    for entry in "$@"; do
+      step "${entry%%:*}" bash -c "${entry#*:}"
+      [ $failed -eq 0 ] || break
+    done
+    printf '%s\n%s\n%s\n' "$passed" "$failed" "${failures[*]:-}" > "$out/$chain.chain"
+  ) &
+  chain_pid=$!
+}
+
+join_chain() {
+  local chain=$1
+  wait "$chain_pid"
+  if [ ! -f "$out/$chain.chain" ]; then
+    failed=$((failed + 1))
+    failures+=("$chain")
+    return
+  fi
+  local results
+  mapfile -t results < "$out/$chain.chain"
+  passed=$((passed + results[0]))
+  failed=$((failed + results[1]))
+  if [ -n "${results[2]}" ]; then
+    failures+=(${results[2]})
+  fi
+}
+
 # Only SIGNOFF PASS counts
 verdict() {
   tail -n 1 "$out/$1.log" | grep -q '^SIGNOFF PASS'
@@ -55,8 +91,32 @@ step warp-signoff signoff run signoff/psv_warp.toml $signoff_args
 step warp-verdict verdict warp-signoff
 stop_on_failure "the partition"
 
+# ECO-1 follows release 1.2 on its spare cells
+eco1=$(make -s --no-print-directory print-eco1)
+
+# Benches of the patched RTL on their own cores, beside the layouts
+if [ "$eco1" = "1" ]; then
+  step eco1-source make eco1-source
+  stop_on_failure "applying ECO-1's patches"
+  chain_start eco1-benches "eco1-sim:make eco1-sim" "eco1-locked:make eco1-locked" "eco1-unit:make eco1-unit" \
+    "eco1-mutants:make eco1-mutants"
+  bench_pid=$chain_pid
+fi
+
 # Top: layout with the partition's views, GDS, views and sign-off
 step top-layout make psv_top-gds psv_top-views
+stop_on_failure "the top's layout"
+
+# The partition's ECO and its sign-off beside the top's sign-off, on four cores
+# and without --record, which only the foreground runs write
+if [ "$eco1" = "1" ]; then
+  partition_args="${signoff_args//--record/} -j 4"
+  chain_start eco1-partition "eco1-count:make eco1-count" "eco1-count-fails:make test-eco1-count" \
+    "eco1-warp:make eco1-warp THREADS=4 CPUS=8-11" \
+    "eco1-warp-signoff:signoff run signoff/psv_warp_eco1.toml --out build/signoff/psv_warp_eco1 $partition_args" \
+    "eco1-warp-verdict:tail -n 1 $out/eco1-warp-signoff.log | grep -q '^SIGNOFF PASS'"
+  partition_pid=$chain_pid
+fi
 step top-signoff signoff run signoff/psv_top.toml $signoff_args
 step top-verdict verdict top-signoff
 stop_on_failure "the top"
@@ -80,17 +140,44 @@ if [ "$(make -s --no-print-directory print-base-plan)" = "1p2" ]; then
   step spare-cells-fails make test-spare-cells
 fi
 
-# Hand-off views of the signed-off databases
+# ECO-1: the top on the partition's ECO views, both sign-offs, and the own
+# checks on the ECO's final databases and netlists
+handoff_of=
+if [ "$eco1" = "1" ]; then
+  chain_pid=$partition_pid
+  join_chain eco1-partition
+  stop_on_failure "the partition's ECO"
+  step eco1-top make eco1-top
+  stop_on_failure "the top's ECO"
+  step eco1-top-signoff signoff run signoff/psv_top_eco1.toml --out build/signoff/psv_top_eco1 $signoff_args
+  step eco1-top-verdict verdict eco1-top-signoff
+  stop_on_failure "the top's ECO sign-off"
+  step eco1-masks-warp make eco1-masks-warp
+  step eco1-masks-top make eco1-masks-top
+  step eco1-paths-warp make eco1-paths-warp
+  step eco1-paths-top make eco1-paths-top
+  step eco1-scan-shift-warp make scan-shift SCAN_SHIFT_DB=build/psv_warp_eco1/final.odb SCAN_SHIFT_STAGE=eco1_final
+  step eco1-scan-shift-top make scan-shift SCAN_SHIFT_DESIGN=psv_top SCAN_SHIFT_DB=build/psv_top_eco1/final.odb \
+    SCAN_SHIFT_PART_DB=build/psv_warp_eco1/final.odb SCAN_SHIFT_STAGE=eco1_final
+  step eco1-x-after-reset make x-after-reset-netlist X_NETLIST_TOP=build/psv_top_eco1/final.v X_NETLIST_WARP=build/psv_warp_eco1/final.v
+  step eco1-targets make eco1-targets
+  step eco1-slvt make eco1-slvt
+  chain_pid=$bench_pid
+  join_chain eco1-benches
+  handoff_of=eco1
+fi
+
+# Hand-off views of the signed-off databases, ECO-1's where it was made
 if [ $release -eq 1 ]; then
   stop_on_failure "the own checks, before the hand-off"
-  step handoff-copy make handoff-copy
+  step handoff-copy make handoff-copy HANDOFF_OF=$handoff_of
   stop_on_failure "copying the views"
-  step handoff-sdc make handoff-sdc
+  step handoff-sdc make handoff-sdc HANDOFF_OF=$handoff_of
   stop_on_failure "the hand-off constraints"
-  step handoff-sdc-fails make test-handoff-sdc
-  step handoff-tables make handoff-tables
+  step handoff-sdc-fails make test-handoff-sdc HANDOFF_OF=$handoff_of
+  step handoff-tables make handoff-tables HANDOFF_OF=$handoff_of
   stop_on_failure "the hand-off tables"
-  step handoff-manifest make handoff-manifest
+  step handoff-manifest make handoff-manifest HANDOFF_OF=$handoff_of
 fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"

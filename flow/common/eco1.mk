@@ -128,3 +128,49 @@ eco1-top: $(ECO1_TOP)/final.odb
 eco1-masks-top: $(ECO1_TOP)/final.gds $(PSV_TOP_BUILD)/final.gds
 	@$(PIN) python3 scripts/gds_layer_diff.py --before $(PSV_TOP_BUILD)/final.gds --after $(ECO1_TOP)/final.gds \
 	  --top psv_top --out $(ECO1_TOP)/masks.csv
+
+# Setup at SS and hold at FF of the paths through the top ECO's new nets, on
+# the wires of its sign-off run (ECO1_TOP_SIGNOFF)
+ECO1_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/psv_top_eco1
+.PHONY: eco1-paths-top eco1-targets eco1-slvt
+eco1-paths-top:
+	@for corner in SS FF; do \
+	  libs="$(LIB_FILES_SS) $(ECO1_WARP_VIEWS)/psv_warp_SS.lib"; \
+	  [ $$corner = FF ] && libs="$(LIB_FILES_FF) $(ECO1_WARP_VIEWS)/psv_warp_FF.lib"; \
+	  PATHS_LIBS="$$libs" PATHS_DB=$(ECO1_TOP)/final.odb PATHS_SDC=constraints/psv_top_func.sdc \
+	    PATHS_SPEF=$(ECO1_TOP_SIGNOFF)/parasitics/$$corner.spef PATHS_NETS="eco1_*" PATHS_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/eco1_paths.tcl > $(ECO1_TOP)/paths_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO1_TOP)/paths_$$corner.log; exit 1; }; \
+	  grep "^eco paths" $(ECO1_TOP)/paths_$$corner.log; \
+	done
+
+# Throughput, latency and the shared figures of ECO-1's sign-off runs, with
+# the latency measured on the patched RTL
+eco1-targets: $(ECO1_SYNTH)/psv_top/psv_top.json
+	@$(MAKE) --no-print-directory targets LATENCY_BUILD=$(ECO1_DIR)/latency \
+	  LATENCY_FILES="$(call design_field,$(ECO1_SYNTH)/psv_top/psv_top.json,files) sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv $(ECO1_SOURCE)/tb/unit/hub_top_tb.sv" \
+	  TARGETS_WARP_REPORT=$(ECO1_SIGNOFF)/report.json TARGETS_TOP_REPORT=$(ECO1_TOP_SIGNOFF)/report.json
+
+# SLVT cells in ECO-1's netlists, layouts and views
+eco1-slvt:
+	@$(PIN) $(COUNT_SLVT) $(ECO1_SYNTH)/psv_warp/psv_warp.v $(ECO1_WARP)/final.v $(ECO1_WARP)/final.def $(ECO1_WARP)/final.gds \
+	  $(ECO1_SYNTH)/psv_top/psv_top.v $(ECO1_TOP)/final.v $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds
+
+# Hand-off of release 1.2.1: HANDOFF_OF=eco1 points every view at ECO-1's
+# databases and sign-off runs. The bumps and the constraints are release 1.2's.
+ifeq ($(HANDOFF_OF),eco1)
+HANDOFF_TOP_BUILD := $(ECO1_TOP)
+HANDOFF_WARP_BUILD := $(ECO1_WARP)
+HANDOFF_TOP_SYNTH := $(ECO1_SYNTH)/psv_top/psv_top.v
+HANDOFF_WARP_SYNTH := $(ECO1_SYNTH)/psv_warp/psv_warp.v
+HANDOFF_TOP_SIGNOFF := $(ECO1_TOP_SIGNOFF)
+HANDOFF_WARP_SIGNOFF := $(ECO1_SIGNOFF)
+HANDOFF_TOP_BUMPS := $(PSV_TOP_BUILD)/reports/bumps.csv
+endif
+
+# make signoff and make release follow release 1.2 with ECO-1 on its spare
+# cells; ECO1=0 stops at release 1.2
+ECO1 ?= 1
+.PHONY: print-eco1
+print-eco1:
+	@echo $(if $(filter 1p2,$(BASE_PLAN)),$(ECO1),0)

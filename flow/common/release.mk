@@ -136,10 +136,10 @@ handoff-tables:
 	  --gatesim $(HANDOFF_TOP_GATESIM) --bench $(HANDOFF_TOP_BENCH) --arrivals $(wildcard $(HANDOFF_WORK)/*.sdc.arrivals) \
 	  --readback-logs $(wildcard $(HANDOFF_WORK)/*.sdc.readback.log) --bumps $(HANDOFF)/bumps.csv \
 	  --config $(HANDOFF_TOP_CONFIG) --liberty $(firstword $(LIB_FILES_TT)) --out $(HANDOFF) \
-	  --judged $(HANDOFF)/psv_top.gds=build/psv_top/final.gds $(HANDOFF_TOP_DEF)=build/psv_top/final.def \
-	    $(HANDOFF_WARP_DEF)=build/psv_warp/final.def $(HANDOFF)/psv_warp.gds=build/psv_warp/views/psv_warp.gds \
+	  --judged $(HANDOFF)/psv_top.gds=$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_DEF)=$(HANDOFF_TOP_BUILD)/final.def \
+	    $(HANDOFF_WARP_DEF)=$(HANDOFF_WARP_BUILD)/final.def $(HANDOFF)/psv_warp.gds=$(HANDOFF_WARP_VIEWS)/psv_warp.gds \
 	    $(foreach view,psv_warp.lef $(foreach corner,$(HANDOFF_CORNERS),psv_warp_$(corner).lib),\
-	      $(HANDOFF)/$(view)=build/psv_warp/views/$(view)) \
+	      $(HANDOFF)/$(view)=$(HANDOFF_WARP_VIEWS)/$(view)) \
 	    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	      $(HANDOFF_CONSTRAINTS)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
 

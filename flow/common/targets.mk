@@ -17,9 +17,11 @@ latency:
 	  grep -E "latency|BENCH" $(LATENCY_BUILD)/run.log | tail -5; exit $$status
 
 # Hold the figures that no single level's sign-off judges
+TARGETS_WARP_REPORT ?= build/signoff/psv_warp/report.json
+TARGETS_TOP_REPORT ?= build/signoff/psv_top/report.json
 targets: latency
-	python3 scripts/targets.py --warp-report build/signoff/psv_warp/report.json \
-	  --top-report build/signoff/psv_top/report.json --latency-log $(LATENCY_BUILD)/run.log
+	python3 scripts/targets.py --warp-report $(TARGETS_WARP_REPORT) \
+	  --top-report $(TARGETS_TOP_REPORT) --latency-log $(LATENCY_BUILD)/run.log
 
 # Check that targets fails on reports over their limits
 test-targets:
