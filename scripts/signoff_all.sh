@@ -160,6 +160,8 @@ if [ "$eco1" = "1" ]; then
   step eco1-scan-shift-top make scan-shift SCAN_SHIFT_DESIGN=psv_top SCAN_SHIFT_DB=build/psv_top_eco1/final.odb \
     SCAN_SHIFT_PART_DB=build/psv_warp_eco1/final.odb SCAN_SHIFT_STAGE=eco1_final
   step eco1-x-after-reset make x-after-reset-netlist X_NETLIST_TOP=build/psv_top_eco1/final.v X_NETLIST_WARP=build/psv_warp_eco1/final.v
+  step eco1-x-after-reset-fails make test-x-after-reset-netlist X_NETLIST_TOP=build/psv_top_eco1/final.v \
+    X_NETLIST_WARP=build/psv_warp_eco1/final.v
   step eco1-targets make eco1-targets
   step eco1-slvt make eco1-slvt
   chain_pid=$bench_pid

@@ -94,6 +94,62 @@ test-x-after-reset:
 	  || { echo "FAIL test-x-after-reset: no unknown output shown"; exit 1; }; \
 	echo "PASS test-x-after-reset: missing reset rejected as it should be"
 
+# The same benches on the netlists, from X with the cell models. The top runs
+# on both netlists, the partition on its own.
+X_NETLIST_TOP ?= build/psv_top/final.v
+X_NETLIST_WARP ?= build/psv_warp/final.v
+X_NETLIST_TIMEOUT ?= 3600
+X_NETLIST_DIR := $(CHECKS_BUILD)/x_after_reset_netlist
+X_NETLIST_PACKAGES := $(filter %_pkg.sv,$(call design_field,designs/psv_warp.json,files))
+X_NETLIST_BAD_OUTPUT ?= sts_band_ready
+X_NETLIST_BAD_TOP_FLOPS ?= u_reset.u_core_sync.*
+X_NETLIST_BAD_TOP_PIN ?= RESETN
+
+# The AHB reset's condition reads the state that it resets, so from X the
+# simulator keeps hresp unknown. Rerun the top from every start of these flops.
+X_NETLIST_RESOLVE ?= u_ahb.state* u_ahb.reset_seen* u_ahb.hresp*
+X_NETLIST_TARGETS := x-after-reset-netlist test-x-after-reset-netlist
+
+$(X_NETLIST_TARGETS): PIN := taskset -c $(CHECKS_CPUS)
+.PHONY: $(X_NETLIST_TARGETS)
+
+# Run one bench on netlists: $(1) netlists, $(2) bench, $(3) output folder
+x_netlist_run = SIMULATE="$(SIMULATE_RUN) $(SIMULATE_GATES)" python3 scripts/x_after_reset.py \
+  --files $(X_NETLIST_PACKAGES) --netlists $(1) --models $(CHECKS_BUILD)/models/cells.v $(CHECK_SIM_MODELS) \
+  --bench $(2) --bench-top $(basename $(notdir $(2))) --timeout $(X_NETLIST_TIMEOUT) --out $(X_NETLIST_DIR)/$(3)
+
+x_netlist_name = $(notdir $(patsubst %/,%,$(dir $(1))))
+x_netlist_resolve = --resolve $(foreach pattern,$(X_NETLIST_RESOLVE),'$(pattern)')
+
+x-after-reset-netlist: $(CHECKS_BUILD)/models/cells.v
+	@$(call x_netlist_run,$(X_NETLIST_WARP),tests/reset/x_after_reset_warp_tb.sv,$(call x_netlist_name,$(X_NETLIST_WARP)))
+	@$(call x_netlist_run,$(X_NETLIST_TOP) $(X_NETLIST_WARP),tests/reset/x_after_reset_tb.sv,$(call x_netlist_name,$(X_NETLIST_TOP))) \
+	  $(x_netlist_resolve)
+
+# Check that a partition netlist with the reset term of one output's flop left
+# open fails, and that a top netlist with the core reset synchronizer's reset
+# pins open fails from the starts of the resolved flops as well
+test-x-after-reset-netlist: $(CHECKS_BUILD)/models/cells.v
+	@mkdir -p $(X_NETLIST_DIR)/bad
+	@python3 scripts/x_after_reset_open.py --netlist $(X_NETLIST_WARP) --module psv_warp --reset rst_n \
+	  --output $(X_NETLIST_BAD_OUTPUT) --out $(X_NETLIST_DIR)/bad/psv_warp.v
+	@$(call x_netlist_run,$(X_NETLIST_DIR)/bad/psv_warp.v,tests/reset/x_after_reset_warp_tb.sv,bad) \
+	  > $(X_NETLIST_DIR)/bad.log; status=$$?; cat $(X_NETLIST_DIR)/bad.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL test-x-after-reset-netlist: open reset term gave exit $$status, not 1"; exit 1; fi; \
+	grep -q "samples, [1-9][0-9]* unknown" $(X_NETLIST_DIR)/bad.log && grep -q " $(X_NETLIST_BAD_OUTPUT) x" $(X_NETLIST_DIR)/bad.log \
+	  || { echo "FAIL test-x-after-reset-netlist: $(X_NETLIST_BAD_OUTPUT) not shown unknown"; exit 1; }; \
+	echo "PASS test-x-after-reset-netlist: open reset term rejected as it should be"
+	@mkdir -p $(X_NETLIST_DIR)/bad_top
+	@python3 scripts/x_after_reset_open.py --netlist $(X_NETLIST_TOP) --module psv_top \
+	  --instances '$(X_NETLIST_BAD_TOP_FLOPS)' --pin $(X_NETLIST_BAD_TOP_PIN) --out $(X_NETLIST_DIR)/bad_top/psv_top.v
+	@$(call x_netlist_run,$(X_NETLIST_DIR)/bad_top/psv_top.v $(X_NETLIST_WARP),tests/reset/x_after_reset_tb.sv,bad_top) \
+	  $(x_netlist_resolve) > $(X_NETLIST_DIR)/bad_top.log; status=$$?; cat $(X_NETLIST_DIR)/bad_top.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL test-x-after-reset-netlist: open top reset gave exit $$status, not 1"; exit 1; fi; \
+	grep -q "^x after reset: from X: .*, [1-9][0-9]* unknown" $(X_NETLIST_DIR)/bad_top.log \
+	  && grep -Eq "^FAIL x after reset: ([1-9][0-9]*) of \1 starts" $(X_NETLIST_DIR)/bad_top.log \
+	  || { echo "FAIL test-x-after-reset-netlist: open top reset not shown unknown from X and from every start"; exit 1; }; \
+	echo "PASS test-x-after-reset-netlist: open top reset rejected from every start of the resolved flops"
+
 # Hold buffers of a layout, by the class of the pins that they pad, and each
 # class's delay at the fast corner. The wires come from HOLD_BUFFERS_SPEF, or are
 # estimated from placement without it.
