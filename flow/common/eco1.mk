@@ -138,7 +138,7 @@ eco1-paths-top:
 	  libs="$(LIB_FILES_SS) $(ECO1_WARP_VIEWS)/psv_warp_SS.lib"; \
 	  [ $$corner = FF ] && libs="$(LIB_FILES_FF) $(ECO1_WARP_VIEWS)/psv_warp_FF.lib"; \
 	  PATHS_LIBS="$$libs" PATHS_DB=$(ECO1_TOP)/final.odb PATHS_SDC=constraints/psv_top_func.sdc \
-	    PATHS_SPEF=$(ECO1_TOP_SIGNOFF)/parasitics/$$corner.spef PATHS_NETS="eco1_*" PATHS_CORNER=$$corner \
+	    PATHS_SPEF=$(ECO1_TOP_SIGNOFF)/parasitics/$$corner.spef PATHS_LIST=$(ECO1_TOP)/reports/eco1_paths.txt PATHS_CORNER=$$corner \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/eco1_paths.tcl > $(ECO1_TOP)/paths_$$corner.log 2>&1 \
 	    || { tail -n 20 $(ECO1_TOP)/paths_$$corner.log; exit 1; }; \
 	  grep "^eco paths" $(ECO1_TOP)/paths_$$corner.log; \

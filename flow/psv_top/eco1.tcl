@@ -361,6 +361,20 @@ foreach connection $connections {
 foreach inst $touched {
   $inst setDoNotTouch 1
 }
+
+# List the new nets and the rewired pins of existing cells, whose paths are new
+set file [open $build/reports/eco1_paths.txt w]
+foreach name $new_nets {
+  puts $file "net $name"
+}
+foreach connection $connections {
+  lassign $connection item iterm reference
+  set inst [$iterm getInst]
+  if {[lindex $reference 0] ne "output" && ![string match spare_* [$inst getName]]} {
+    puts $file "pin [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+close $file
 foreach net $ties {
   $net setDoNotTouch 1
 }
