@@ -174,3 +174,48 @@ ECO1 ?= 1
 .PHONY: print-eco1
 print-eco1:
 	@echo $(if $(filter 1p2,$(BASE_PLAN)),$(ECO1),0)
+
+# Every endpoint's setup at SS and hold at FF before and after ECO-1, each on
+# its own sign-off run's wires. An endpoint off the new paths may fall by at
+# most 1 ps. $(1) level, $(2) release 1.2 database, $(3) its sign-off folder,
+# $(4) ECO database, $(5) its sign-off folder, $(6) extra Liberty before,
+# $(7) extra Liberty after (each with CORNER in place of the corner), $(8) points file
+ECO1_COMPARE := $(ECO1_DIR)/compare
+define eco1_compare
+	@mkdir -p $(ECO1_COMPARE)
+	@for run in before after; do for check in setup hold; do \
+	  corner=SS; [ $$check = hold ] && corner=FF; \
+	  if [ $$run = before ]; then db=$(2); spef=$(3)/parasitics/$$corner.spef; extra="$(6)"; points=; \
+	  else db=$(4); spef=$(5)/parasitics/$$corner.spef; extra="$(7)"; points=$(8); fi; \
+	  libs="$(LIB_FILES_SS) $${extra//CORNER/SS}"; [ $$corner = FF ] && libs="$(LIB_FILES_FF) $${extra//CORNER/FF}"; \
+	  out=$(ECO1_COMPARE)/$(1)_$${run}_$$check.tsv; \
+	  ENDS_LIBS="$$libs" ENDS_DB=$$db ENDS_SDC=constraints/$(1)_func.sdc ENDS_SPEF=$$spef ENDS_CHECK=$$check \
+	    ENDS_OUT=$$out ENDS_POINTS=$$points PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_RUN) scripts/eco1_endpoints.tcl > $$out.log 2>&1 || { tail -n 20 $$out.log; exit 1; }; \
+	  grep "^endpoints" $$out.log; \
+	done; done
+	@status=0; for check in setup hold; do \
+	  cat $(ECO1_COMPARE)/$(1)_after_$$check.tsv.new $(ECO1_COMPARE)/$(1)_after_setup.tsv.new 2>/dev/null | sort -u \
+	    > $(ECO1_COMPARE)/$(1)_new_$$check.txt; \
+	  python3 scripts/eco1_slack_compare.py --before $(ECO1_COMPARE)/$(1)_before_$$check.tsv \
+	    --after $(ECO1_COMPARE)/$(1)_after_$$check.tsv --new $(ECO1_COMPARE)/$(1)_new_$$check.txt \
+	    --label "$(1) $$check" || status=1; \
+	done; exit $$status
+endef
+
+.PHONY: eco1-compare-warp eco1-compare-top test-eco1-compare
+eco1-compare-warp:
+	@mkdir -p $(ECO1_COMPARE) && echo 'net eco1_clamps_*' > $(ECO1_COMPARE)/psv_warp_points.txt
+	$(call eco1_compare,psv_warp,$(PSV_WARP_BUILD)/final.odb,$(BUILD_DIR)/signoff/psv_warp,$(ECO1_WARP)/final.odb,$(ECO1_SIGNOFF),,,$(ECO1_COMPARE)/psv_warp_points.txt)
+
+eco1-compare-top:
+	$(call eco1_compare,psv_top,$(PSV_TOP_BUILD)/final.odb,$(BUILD_DIR)/signoff/psv_top,$(ECO1_TOP)/final.odb,$(ECO1_TOP_SIGNOFF),$(PSV_WARP_BUILD)/views/psv_warp_CORNER.lib,$(ECO1_WARP_VIEWS)/psv_warp_CORNER.lib,$(ECO1_TOP)/reports/eco1_paths.txt)
+
+# Check that the comparison fails on an endpoint that fell by 2 ps
+test-eco1-compare:
+	@mkdir -p $(ECO1_COMPARE)/bad
+	@printf 'a/D\t10.0\nb/D\t20.0\n' > $(ECO1_COMPARE)/bad/before.tsv
+	@printf 'a/D\t10.0\nb/D\t18.0\n' > $(ECO1_COMPARE)/bad/after.tsv
+	@if python3 scripts/eco1_slack_compare.py --before $(ECO1_COMPARE)/bad/before.tsv --after $(ECO1_COMPARE)/bad/after.tsv \
+	  --label "bad case"; then echo "FAIL test-eco1-compare: a 2 ps drop passed"; exit 1; \
+	else echo "PASS test-eco1-compare: a 2 ps drop was found, as it should be"; fi
