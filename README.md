@@ -26,24 +26,26 @@ review of release 1.1 asked for. The flow setting `BASE_PLAN` selects the base l
 `1p2`, the default, builds release 1.2's, and `1p1` release 1.1's (the partition's
 final DEF and the top's placed DEF came out byte-equal to release 1.1's).
 
-- Release commit `b021942`. Run: `make release THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 12
-  --record"` on a clean clone beside the project's folder, with an empty `build/`,
-  73 minutes (partition layout 210 s, partition sign-off 756 s, top layout 894 s,
-  top sign-off 2,368 s). It gave `SIGNOFF PASS psv_warp: 28 passed` and `SIGNOFF PASS
-  psv_top: 29 passed` (lock and record included; both modes at SS, TT and FF, decks
-  included), and every own check passed, the spare check and its failing case
-  included. It then stopped in the hand-off, at the test of the hand-off SDC check:
+- Release commit `c920713` (`b021942` with the hand-off SDC test's fix `aebf56f` and
+  documents). Run: `make release THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 12 --record"` on
+  a clean clone beside the project's folder, with an empty `build/`, 72 minutes
+  (partition layout 166 s, partition sign-off 716 s, top layout 1,047 s, top sign-off
+  2,173 s, own checks and hand-off about 3 minutes). Its last lines:
 
-      signoff: handoff-sdc-fails FAILED in 4 s
-      signoff: stopped after the hand-off tables, failed steps: handoff-sdc-fails
-      signoff: 21 passed, 1 failed
+      signoff: handoff-manifest passed in 1 s
+      signoff: failed steps: none
+      signoff: 23 passed, 0 failed
 
-  That test's below-zero case took the top's FF file without the credit, which read
-  -2.1 ps on release 1.1 but +3.2 ps here, so it no longer failed. `aebf56f` makes the
-  case one minimum output delay 300 ps tighter. On that run's build, `make handoff-sdc
-  test-handoff-sdc handoff-tables handoff-manifest` of `aebf56f` then passed and wrote
-  every hand-off view (44 files with the manifest). A clean `make release` of one
-  commit that passes from end to end has not been run for release 1.2.
+  with `SIGNOFF PASS psv_warp: 28 passed` and `SIGNOFF PASS psv_top: 29 passed` in the
+  two sign-off logs (lock and record included; both modes at SS, TT and FF, decks
+  included). Every own check passed, the spare check and its failing case included,
+  and every hand-off view was written (44 files with the manifest). The partition's
+  final DEF and the top's final DEF and GDS are byte-equal to those of the release run
+  of `b021942`, whose figures the table gives.
+- The release run of `b021942` gave the same verdicts and stopped in the hand-off, at
+  the test of the hand-off SDC check: its below-zero case took the top's FF file
+  without the credit, which read -2.1 ps on release 1.1 but +3.2 ps here. `aebf56f`
+  makes that case one minimum output delay 300 ps tighter.
 - Two earlier release runs signed off the same partition (byte-equal final DEF) and
   failed at the top. That of `95419dd` read 380 ps of slew at SS on two scan-enable
   leaves (BUFx3, 54 and 33 pins, limit 320), so `c6b45dd` gives every scan-enable leaf
@@ -51,7 +53,7 @@ final DEF and the top's placed DEF came out byte-equal to release 1.1's).
   TT behind one unsplit gate (limit 60), so `b021942` splits every gated word over
   20 fF (125 words, against 8 at 24 fF). Every other check of that top run that
   finished had passed, and its DRC was stopped.
-- The top's DRC with seeds 2 and 3 on the final layout of that run passed (`signoff run signoff/psv_top.toml --only drc --seed N -j 6`, 720 of 3,600 windows each, no marker beyond the 17 stock rules), so three draws cover at most three fifths of the top's windows.
+- The top's DRC with seeds 2 and 3 passed on the final layout of the release run of `b021942`, which is byte-equal to that of `c920713` (`signoff run signoff/psv_top.toml --only drc --seed N -j 6`, 720 of 3,600 windows each, no marker beyond the 17 stock rules), so three draws cover at most three fifths of the top's windows.
 - `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `95419dd` (422 s), on `ff268e7` (1,714 s beside the release run) and on `8263900` (692 s beside two DRC runs); later commits change documents only.
 - `signoff/pending` holds five rows: the two of release 1.1 with this run's figures,
   and three of release 1.2 (the top's clock power, the top's hold at FF and the
@@ -93,7 +95,6 @@ Closed in release 1.2:
   that covers it, as far as release 1.2.1 has been built.
 
 Open:
-- release 1.2 has no clean `make release` of one commit from end to end (see above);
 - the top's clock power at TT is 3.308 mW, 17.5% below release 1.0's where 20% is
   asked (pending): the 125 split words add as many clock gates;
 - the top's hold at FF is +7.7 ps, 1.2 ps below release 1.1's (pending);
