@@ -11,7 +11,7 @@ top_place_pull,2026-12-22,psv_top,place,-0.6,-0.6,22.6,,,5800.3,rebuilt logic pu
 warp_tree_srams_kept,2026-12-22,psv_warp,cts,-62.3,-882.9,-69.5,,,,tree only before repair; SRAM clock pins left on their ICGs; SRAM clocks 265 to 316 ps at SS against registers 294 to 310
 warp_tree_srams_detached,2026-12-22,psv_warp,cts,-49.5,-515.2,-154.4,,,,tree only before repair; SRAM clock pins detached during the build and joined again; ICG drives the pin alone (87 ps at FF) and hold TNS 42.1 ns against 11.6 ns kept
 warp_route_extracted,2026-12-22,psv_warp,route,27.7,0.0,-39.9,0,0,,hold timed straight from the in-memory extraction; a fresh OpenROAD session on the same DEF read hold +18.2 ps at SS and +3.8 ps at FF
-warp_final_1,2026-12-22,psv_warp,views,16.4,0.0,6.0,0,0,5167.6,routed timing through SPEF; repair on extracted wires added 1316 hold buffers; 5639 hold buffers in all, 3259 of them on scan connections
+warp_final_1,2026-12-22,psv_warp,views,16.4,0.0,6.0,0,0,5167.6,"routed timing through SPEF; repair on extracted wires added 1316 hold buffers; 5639 hold buffers in all, 3259 of them on scan connections"
 warp_signoff_1,2026-12-22,psv_warp,signoff,16.6,0.0,4.9,0,0,5167.6,SIGNOFF FAIL on record alone (no row in runs/signoff.csv); 27 checks passed; skew 30.2 ps; IR drop 0.35%
 warp_final_2,2026-12-22,psv_warp,views,16.4,0.0,6.0,0,0,5167.6,rebuilt from synthesis on the RTL of 50a49f9; same cells and slacks as warp_final_1
 warp_signoff_2,2026-12-22,psv_warp,signoff,16.6,0.0,4.9,0,0,5167.6,SIGNOFF PASS with --record on the layout of warp_final_2; 27 checks passed; figures written to runs/signoff.csv
@@ -34,10 +34,10 @@ top_route_3a,2026-12-23,psv_top,route,-146.6,-10446.2,-25.0,0,0,,routed clean in
 top_final_3a,2026-12-23,psv_top,final,-57.2,-749.5,6.2,0,0,,573 spare hold buffers and 175 repeaters of failing paths taken out before repair; a second round of chain removal gave -119.3 and was dropped
 top_signoff_3a,2026-12-23,psv_top,signoff,-39.4,-512.8,5.6,0,0,7083,build/signoff_top_3a without decks: routing 0 faults; IR 1.40% VDD and 1.44% VSS; electrical clean; hold met; setup misses on 34 column-sum ends (ripple adders behind the partitions' results)
 top_final_3b,2026-12-23,psv_top,final,-16.2,-19.3,8.8,0,0,,synthesized with 200 ps more setup uncertainty (22938 cells); groute -25.2; route -3.0; repair_design on extracted wires buffered 1746 nets and hold repair added 2250 buffers
-top_final_3c,2026-12-23,psv_top,final,4.9,0.0,5.1,0,0,,tie cell per constant input; groute +9.4; route -36.0; repair (driver sizing for slew, hold pads only where missed) -29.8; ECO: 2 slew buffers behind full adders, 5 registers clocked 1 or 2 stages later, hold pads on their scan inputs
+top_final_3c,2026-12-23,psv_top,final,4.9,0.0,5.1,0,0,,"tie cell per constant input; groute +9.4; route -36.0; repair (driver sizing for slew, hold pads only where missed) -29.8; ECO: 2 slew buffers behind full adders, 5 registers clocked 1 or 2 stages later, hold pads on their scan inputs"
 top_signoff_3d,2026-12-23,psv_top,signoff,12.0,0.0,4.6,0,90,5938.3,build/signoff_top_3d with decks on the layout built at 5e40993: every check passes but drc (90 M6.W.2 markers on the pair straps' 0.76 um M6 pads); figures recorded by a run of the figure checks
 top_final_3e,2026-12-23,psv_top,final,2.9,0.0,5.1,0,0,,pair straps 0.6 um and 0.5 um apart with eight-cut stacks; groute -63.5; route -16.8; repair -9.4; ECO clocked 4 total_square registers one stage later and buffered 2 nets behind full adders
-top_signoff_3e,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,full run with --record on the final layout (b37204d): every check passes; drc, lvs and record fail only on their pending rows; IR 1.35% VDD and 1.44% VSS
+top_signoff_3e,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,"full run with --record on the final layout (b37204d): every check passes; drc, lvs and record fail only on their pending rows; IR 1.35% VDD and 1.44% VSS"
 top_signoff_final,2026-12-23,psv_top,signoff,18.3,0.0,4.3,0,0,5870.3,SIGNOFF PASS (30 checks) on the final layout built at b37204d with drc and lvs; IR 1.35% VDD and 1.44% VSS; drc 0 markers beyond the stock rules on 706 of 3528 windows; figures equal to the recorded ones
 release_make_signoff,2026-12-23,both,signoff,18.3,0.0,4.3,0,0,5870.3,make signoff on a clean clone of 0845278: partition and top rebuilt to GDS (top final DEF equal to the signed-off one); SIGNOFF PASS at both levels; own checks pass but targets (partition utilization 54.7% routed)
 warp_1p1_tree_a,2026-12-24,psv_warp,cts,-88.4,-2530.5,-137.8,,,,first 1p1 tree (clock pin at the middle of the hub edge; one gate copy per 40 um cluster; 16 branches by bisection; 4 quarters): registers 152 to 403 ps at SS on placed wires; repair after the tree closed setup +6.7 and hold +5.3 at FF
@@ -53,6 +53,12 @@ warp_1p1_trial6,2026-12-24,psv_warp,signoff,51.0,0.0,10.0,0,0,4877.2,trial 5 wit
 top_1p1_trial6,2026-12-24,psv_top,final,8.6,0.0,8.6,,0,,on partition trial 6's views and release 1.0's top netlist; hub quarters balanced (their routed means had spread from 370 to 560 ps) and output-port chains kept in the finishing repair (feat6_ready -0.8 ps at route; -225 ps with its chain taken out); flow timing only; not signed off
 warp_1p1_full1,2026-12-24,psv_warp,signoff,56.0,0.0,3.6,0,0,4806.4,first full 1p1 build from synthesis (ECO hold margin 5 ps): SIGNOFF PASS with hold +3.6 ps at FF on iss_prep_index[2] (release 1.0 +3.9); 71 ECO hold buffers; trial 6's ECO had been run by hand without the layout hook (1018 buffers)
 warp_1p1_rel8c585b1,2026-12-24,psv_warp,signoff,56.0,0.0,6.9,0,0,4818.3,release attempt of 8c585b1 (clean clone outside the project folder: lock not applicable): SIGNOFF PASS 27 checks with --record; ECO hold margin 7.9 ps (233 buffers); mean 178.6/137.6/115.2 ps SS/TT/FF; clock power 2.793 mW; hold buffers 1539 (input 449); port skew 42.1 ps; utilization 51.85%
-top_1p1_rel8c585b1,2026-12-24,psv_top,signoff,-3.5,,-9.9,,,,release attempt of 8c585b1: flow +5.2/+8.3 ps; global routes put the west quarter 155 ps late, the stages added elsewhere left the hub mean at 689 ps on extracted wires; sign-off FAILED slack (setup -3.5 ps SS; hold -1.8 ps SS and -9.9 ps FF on 69 ends) and electrical (two hold buffer outputs at 334 ps); run stopped
+top_1p1_rel8c585b1,2026-12-24,psv_top,signoff,-3.5,,-9.9,,,,"release attempt of 8c585b1: flow +5.2/+8.3 ps; global routes put the west quarter 155 ps late, the stages added elsewhere left the hub mean at 689 ps on extracted wires; sign-off FAILED slack (setup -3.5 ps SS; hold -1.8 ps SS and -9.9 ps FF on 69 ends) and electrical (two hold buffer outputs at 334 ps); run stopped"
 top_1p1_trial8,2026-12-24,psv_top,signoff,3.2,,-14.4,,,,quarters balanced on extracted wires only with stages also taken out: flow +2.3/+2.1 ps; sign-off slack and electrical only: hold -14.4 ps at FF on 76 hub ends (column to total sums across quarters); the open timer on the flow's SPEF and on sign-off's reads +2.10 and -14.37 ps on that end
 top_1p1_trial9,2026-12-24,psv_top,final,-44.0,-429.7,2.4,,0,,hub quarters on an H along the strip and the routed stages timed on the open layout tool's extraction: quarter means 411 to 448 ps on placed wires with no stage; routed pins 359 to 407 ps and quarters 535 to 593 ps (hub mean 598 ps); setup -44 ps on 24 column-1 sums behind u_warp7's six pin balance stages; sign-off slack check alone read setup -43.75 ps and hold +2.3 ps (flow -44.0 and +2.4); not signed off
+warp_1p2_relb021942,2026-12-25,psv_warp,signoff,56.9,0.0,7.7,0,0,4905.3,release run of b021942 (BASE_PLAN=1p2): SIGNOFF PASS 28 checks with --record; 39 spare groups (624 cells); clock power 2.891 mW; SRAM hold buffers 671; utilization 52.13%
+top_1p2_relb021942,2026-12-25,psv_top,signoff,17.6,0.0,7.7,0,0,6362.8,release run of b021942: SIGNOFF PASS 29 checks; 45 spare groups (720 cells); clock slew 41.6 ps at TT; clock power 3.308 mW; hand-off stopped at the SDC check's test (mended in aebf56f)
+warp_1p2_relfc11338,2026-12-25,psv_warp,signoff,56.9,0.0,7.7,0,0,4905.3,"release run of fc11338 (release 1.2 part): SIGNOFF PASS 28 checks; figures as in the run of b021942"
+top_1p2_relfc11338,2026-12-25,psv_top,signoff,17.6,0.0,7.7,0,0,6362.8,"release run of fc11338 (release 1.2 part): SIGNOFF PASS 29 checks; figures as in the run of b021942"
+warp_eco1_relfc11338,2026-12-25,psv_warp,eco,57.2,0.0,7.7,0,0,4905.3,release run of fc11338: ECO-1 on spare_36 (6 gates); 18 nets rerouted; 0 cells added or moved; SIGNOFF PASS 30 checks with frozen; masks M2-M5 and V1-V4; 964 setup ends off the new paths fell over 1 ps (up to 67.1 ps)
+top_eco1_relfc11338,2026-12-25,psv_top,eco,17.6,0.0,7.7,0,0,6362.8,release run of fc11338: ECO-1 on spare_42 and spare_41 (21 cells); 49 nets rerouted; 0 cells added or moved; SIGNOFF PASS 30 checks with frozen; masks M2-M7 and V1-V6; 43 setup and 5 hold ends off the new paths fell over 1 ps
