@@ -254,7 +254,8 @@ The runs named here are recorded in *Spare cells* (``runs/spare_cells.rst``) and
      - the floorplan checks of both levels and scan shift on release 1.2's final
        netlists in the release run: 24 partition chains of 244 or 245 flops, 216 top
        chains of up to 283; scan shift on the partition's ECO-1 netlist: 24 chains,
-       5,864 flops (*ECO-1*). The top's ECO netlist does not exist yet
+       5,864 flops, and on the top's: 216 chains, 53,544 flops, both in the release run of
+       ``fc11338`` (*ECO-1*)
    * - D2
      - The locked testbench stops at 20 failures, and the ID and FSTATUS checks alone
        reach that early in the reset run, so it cannot show that the ECO netlists fail
@@ -295,14 +296,19 @@ The runs named here are recorded in *Spare cells* (``runs/spare_cells.rst``) and
        register block.
      - ``make eco1-count`` on the release run's netlists and ``make spare-cells``
        on its layouts (*ECO-1*, section Count of spare cells); the partition's ECO
-       took six gates of the group 9.4 um from the CLAMPS counter
+       took six gates of the group 9.4 um from the CLAMPS counter, and the top's
+       item 2 took 21 cells of the two groups nearest the AHB block (*ECO-1*, release
+       run of ``fc11338``)
    * - D6
      - The top's register block never forwards a CLAMPS write to the partition, so
        item 3 also changes the top.
      - minor
      - Item 3 changes both levels.
      - the patched bench's CLAMPS write while BUSY and its forwarded write in the
-       ``extremes`` run, on the patched RTL; the top's ECO is not made yet
+       ``extremes`` run, on the patched RTL; the top's ECO rewires the register
+       block's write term (item 3 at the top), and sign-off's ``equiv`` of the top's
+       ECO-1 netlist with the patched synthesis and its ``gatesim`` with the patched
+       bench passed in the release run of ``fc11338`` (*ECO-1*)
    * - D7
      - A core access in the first ``hclk`` cycle after the fabric reset ends gets
        ERROR while the synchronized reset is still low, and a read in the data phase
