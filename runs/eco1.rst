@@ -367,7 +367,7 @@ The worst setup and hold of each level are unchanged in the same sessions (parti
 ends that fell lie behind nets that the ECO taps. A new gate's input pin and its wire
 load the net's driver, and in the partition the ``stop`` gate takes ``hold_early``'s
 QN, a weak output that also feeds the band's SRAM enables and address logic. A trial
-that put ``stop``'s input behind a free inverter of ``spare_36`` cut the partition's
+by hand on an earlier build of the same scripts (not committed) that put ``stop``'s input behind a free inverter of ``spare_36`` cut the partition's
 ends over 10 ps only from 938 to 707, and the largest drop from 68.8 to 52.2 ps, so it
 was not kept. At the top, item 2's gates tap the fabric chain's nets
 (``scan_215_11`` and ``scan_215_13``) and the AHB decode. The target of no drop over

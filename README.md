@@ -15,7 +15,116 @@ with its notch at the northeast corner, the eight partitions in rows of three, t
 two, and the hub strip between rows 0 and 1; the top's M6 and M7 wires cross the
 partitions, and each column's scan chains run straight down to the south edge. The
 routed partition alone (same run, its 39 spare groups in white) is in
-`doc/psv_warp_layout.png`.
+`doc/psv_warp_layout.png`. Release 1.2.1 changes metal only, on one group in each
+partition and two at the top, and looks the same at this scale.
+
+## Release 1.2.1
+
+**Change request ECO-1 is made in metal only at both levels and signed off.**
+Release 1.2.1 takes release 1.2's final databases and makes ECO-1 (`doc/interface.rst`,
+section Changes in release 1.2.1) on their placed spare cells: the ID version
+0x02, the ERROR flag FSTATUS.ERR with its interrupt enable IRQ_ENABLE[1], and a CLAMPS
+word that counts since its last write and holds at 0xFFFF. Base layers, placement,
+pins and outline are release 1.2's at both levels. The RTL, model and testbench
+changes are patches under `eco/`, which make applies to a copy (`build/eco1/source`),
+so `rtl/`, `tb/` and `tests/cases/` stay as locked. `make signoff` and `make release`
+build release 1.2, then ECO-1, and sign off both; `ECO1=0` stops at release 1.2.
+
+- Release commit `fc11338`. Run: `make release THREADS=8 CPUS=0-9 SIGNOFF_ARGS="-j 12
+  --record"` on a clean clone beside the project's folder, with an empty `build/`, 159
+  minutes in all. Release 1.2 took 77 minutes to its top's sign-off verdict (partition
+  layout 280 s, partition sign-off 1,172 s, top layout 1,189 s, top sign-off 1,959 s).
+  ECO-1's benches ran beside the top's layout (2.5 minutes), and its count (346 s and
+  335 s for the failing case), the partition's ECO (47 s) and its sign-off (1,808 s on
+  four cores) beside the top's sign-off. Then came the top's ECO (130 s), its sign-off
+  (2,296 s), ECO-1's own checks (31 minutes, 23 of them the top's layer-by-layer GDS
+  comparison) and the hand-off (78 s). Its last lines:
+
+      signoff: handoff-manifest passed in 1 s
+      signoff: failed steps: none
+      signoff: 46 passed, 0 failed
+
+  with `SIGNOFF PASS psv_warp: 28 passed` and `SIGNOFF PASS psv_top: 29 passed` for
+  release 1.2, and `SIGNOFF PASS psv_warp: 30 passed` and `SIGNOFF PASS psv_top: 30
+  passed` for ECO-1 (`signoff/psv_warp_eco1.toml` and `signoff/psv_top_eco1.toml`,
+  frozen and equiv included), all in both modes at SS, TT and FF with decks, lock
+  included, and `--record` on the foreground runs. Every own check passed at both
+  releases, and every hand-off view of release 1.2.1 was written (44 files with the
+  manifest).
+- Release 1.2's sign-off figures, hold buffers, flat timing, spare-cell figures and
+  targets in this run are the same as in its release run of `b021942`.
+- After the run, on its databases: `make eco1-compare-warp eco1-compare-top` (every
+  endpoint before and after ECO-1) failed as listed under Open, and `make flat-timing`
+  with the `FLAT_*` settings pointed at ECO-1's netlists and wires passed (partitions'
+  register paths at FF +8.5 ps in both modes).
+- `.ci/run` on a clean clone of `fc11338` with an empty HOME: 22 passed, 0 failed, in
+  676 s beside the first start of this release run; later commits change documents and
+  `signoff/pending` only.
+- `signoff/pending` holds seven rows: the two of release 1.1 and three of release 1.2,
+  with this run's figures, and two of release 1.2.1 (other paths' slack at each level).
+
+| Figure | Release 1.1 | Release 1.2 | Release 1.2.1 | Met |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, partition 28 and top 29 checks | the same | SIGNOFF PASS with the ECO configurations, partition 30 and top 30 checks, frozen base layers, placement, pins and outline kept | yes |
+| Function | locked bench passes | the same | patched bench 12 of 12 on the patched RTL (own target and sign-off's `bench`) and on both ECO netlists (sign-off's `gatesim`, 24 of 24 at each level); the locked bench fails only on the three items; `extremes` clamps view 0 over two strips; CLAMPS hold in the unit bench; 25 of 25 mutants killed | yes |
+| Spare cells, partition | none | 39 groups, 624 cells, 2.01% of 31,111; every logic cell within 21.9 um (median 6.8 um) | 6 gates of `spare_36` used (6.2 to 19.0 um from the logic they join), 618 free | yes |
+| Spare cells, top | none | 45 groups, 720 cells, 1.93% of 37,402; every logic cell within 18.8 um (median 9.6 um) | 21 cells used, 14 of `spare_42` (both `hclk` flops) and 7 of `spare_41` (0.6 to 19.8 um from the logic they join, median 3.6 um), 699 free; no item short of a cell | yes |
+| Spare flops clocked and in chains, at most 300 a chain | none | 78 and 90 in chains of up to 245 and 283 | unchanged chains; scan shift passes through all 24 and 216 chains of the ECO netlists | yes |
+| Masks | n/a | n/a | partition M2 to M5 and V1 to V4, 18 nets rerouted; top M2 to M7 and V1 to V6, 49 nets rerouted; no cell added, removed, resized or moved | yes |
+| Slack of ECO-1's new paths | n/a | n/a | partition setup at SS +122.1 ps, hold at FF +70.1 ps; top +372.2 ps and +20.9 ps | yes |
+| Other paths, no drop over 1 ps | n/a | n/a | worst setup and hold unchanged at both levels; 964 partition setup ends fell by up to 67.1 ps, and 43 top setup ends and 5 top hold ends by up to 33.9 and 9.4 ps | no, pending |
+| Partition routed utilization (52% within half a point) | 51.85% | 52.13%, spares counted | 52.13% | yes |
+| Top worst clock slew at TT (at most 54 ps) | 59.3 ps | 41.6 ps | 41.6 ps | yes |
+| Partition hold buffers on SRAM pins (at most 409, or the reason) | 722 | 671; cause traced, fix failed port skew | 671 (ECO-1 adds none) | reason given |
+| Hand-off SDC, worst reading where sign-off's is positive | top output hold at FF -2.1 ps | none below zero; top output hold at FF +25.1 ps with the credit | none below zero; +25.1 ps (sign-off +33.4 ps) | yes |
+| Sign-off setup at SS / hold at FF, partition | +56.0 / +6.9 ps | +56.9 / +7.7 ps | +57.2 / +7.7 ps | yes |
+| Sign-off setup at SS / hold at FF, top | +14.6 / +8.9 ps | +17.6 / +7.7 ps | +17.6 / +7.7 ps | setup yes; hold 1.2 ps below release 1.1's, pending |
+| Flat timing of the partitions' register paths at FF (at least +5.1 ps) | +8.1 ps | +8.5 ps | +8.5 ps (func and shift) | yes |
+| Partition mean arrival at SS (at most 220 ps) | 178.6 ps | 182.5 ps | 182.5 ps (TT 141.1, FF 118.5) | yes |
+| Clock power at TT, at least 20% below release 1.0's 4.306 / 4.011 mW | 2.793 / 3.051 mW | 2.891 / 3.308 mW | 2.892 / 3.308 mW | partition yes; top no, pending |
+| Partition pins / top mean at SS (pending) | 370.8 to 393.5 / 562.9 ps | 362.9 to 379.9 / 564.0 ps | pins not measured (no clock net changed) / 564.0 ps | no, pending |
+| Static IR drop at the top (1.5% per rail), and with the partition's (2.5%) | 1.20% / 1.28% | 1.21% / 1.29%, sum 1.58% | 1.21% / 1.29%, sum 1.58% | yes |
+| SLVT, throughput, latency, four-state reset check | 0; 0.9393 voxel per cycle; 25 cycles | the same | 0 SLVT in the ECO netlists, DEFs and GDS; 0.9393; 25 cycles on the patched RTL; four-state reset check passes on both ECO netlists | yes |
+
+Release 1.2.1's figures are from the release run of `fc11338` (sign-off of the ECO
+configurations, `make eco1-*` steps and the hand-off tables of that run), with the
+per-endpoint comparison and the flat timing of ECO-1 run afterwards on its databases.
+Release 1.2's are from its release run of `b021942`, which this run repeated, and
+release 1.1's from that of `5c12dad`. `runs/eco1.rst` holds the ECO's steps, the
+spares used, masks, sign-off lines and the bench difference.
+
+Closed in release 1.2.1:
+- ECO-1's three items at both levels in metal only, on the spares in reach of their
+  logic, every other net's wires held (0 of 34,492 and 45,546 held nets moved), signed
+  off with frozen base layers at both levels;
+- the patched bench, its difference from the locked bench (`runs/eco1.rst`), the
+  CLAMPS unit bench and the mutants of the changed lines;
+- `make signoff` and `make release` build release 1.2 and then ECO-1, and the
+  hand-off views are release 1.2.1's;
+- the review items D1 to D8 (`doc/design_review.rst`), each with the run or test that
+  covers it.
+
+Open:
+- endpoints off ECO-1's new paths lost up to 67.1 ps of setup in the partition (964
+  ends, at least +128.6 ps left) and up to 33.9 ps of setup and 9.4 ps of hold at the
+  top (43 and 5 ends, at least +218.0 and +13.5 ps left), where no drop over 1 ps is
+  asked (pending). The new gates load the register outputs and decode nets that they
+  tap, and a trial by hand on an earlier build of the same scripts (not committed),
+  which isolated one such input behind a spare inverter, cut the partition's ends
+  over 10 ps only from 938 to 707. `make eco1-compare-warp` and
+  `eco1-compare-top` stay failing and are not release steps;
+- the four-state reset check resolves five AHB registers (state, `reset_seen` and
+  `hresp`) on the top's netlist: from all-unknown registers the simulator keeps
+  `hresp` unknown in all 266 fabric samples, because the AHB reset's condition reads
+  the state that it resets, so the check passes from each of the 32 starts of those
+  registers instead;
+- the ECO's unit-bench patch compares FSTATUS without ERR in the hub's latency bench,
+  since that bench provokes ERROR responses; the patched system bench checks ERR;
+- every open item of release 1.2 below (the top's clock power and hold at FF, the
+  SRAM hold buffers, the pin and top-mean targets, the DRC windows, the typical-only
+  SRAM model). The top's DRC was not run with further seeds on ECO-1's layout;
+- the top's layer-by-layer GDS comparison takes 23 minutes on one core and is most of
+  ECO-1's own checks' time.
 
 ## Release 1.2
 
@@ -107,21 +216,6 @@ Open:
 - each DRC draw checks a fifth of the top's windows, and the three draws on release
   1.2's final layout leave at least two fifths unchecked;
 - the SRAM model is typical-only, so every SRAM-dependent figure is an estimate.
-
-## Release 1.2.1 (ECO-1), in progress
-
-Change request ECO-1 (`doc/interface.rst`, section Changes in release 1.2.1) is made
-as patches under `eco/` that make applies to a copy of the RTL, model and testbench
-(`make eco1-source`). The patched bench passes 12 of 12 runs on the patched RTL, the
-locked bench fails there only on the three items, the unit bench of the CLAMPS hold
-passes and 25 of 25 mutants of the changed lines are killed. `make eco1-count` maps
-each item onto the spare mix: item 2 takes 21 cells in two groups, the partition's
-item 3 six cells in one group, and items 1 and 3 at the top rewire only. The
-partition's metal-only ECO (`make eco1-warp`, `signoff/psv_warp_eco1.toml`) used six
-gates of the group 9.4 um from the CLAMPS counter, rerouted 18 nets and moved no
-cell, and gave SIGNOFF PASS with the frozen base layers (30 checks, setup +57.2 ps,
-hold +7.7 ps; masks M2 to M5 and V1 to V4). The top's ECO is not made, so release
-1.2.1 is not released. `runs/eco1.rst` has every figure.
 
 ## Release 1.1
 
@@ -282,8 +376,8 @@ simulation and equivalence, and the open tools (OpenROAD, OpenSTA, Yosys, Verila
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, testbench, coverage and mutants at the top; synthesis, placement, floorplan and scan checks of the partition; SLVT counts; the scan shift, reset and latency checks; equivalence of the placed netlist; early sign-off of both levels |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs the sign-off command on each, with the project's own checks |
-| `make release` | `make signoff`, then every hand-off view in `build/handoff/` |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, then makes ECO-1 on them, and runs the sign-off command on each level before and after the ECO, with the project's own checks |
+| `make release` | `make signoff`, then every hand-off view of release 1.2.1 in `build/handoff/` |
 | `make handoff` | the hand-off views from the current builds and the last sign-off runs |
 | `make hold-buffers` | hold buffers of a layout by class (`HOLD_BUFFERS_DB`) |
 | `make hold-sessions` | fast-corner hold of each routed level read with the fast corner alone and with both corners loaded, against sign-off's reading; fails where the fast-only reading is above sign-off's by more than `HOLD_SESSIONS_TOLERANCE` |
@@ -293,7 +387,11 @@ simulation and equivalence, and the open tools (OpenROAD, OpenSTA, Yosys, Verila
 | `make spare-cells` | each level's spare groups, their mix, ties, clocks and chains, their share of the cells and every logic cell's distance to a group; `make test-spare-cells` shows a partition with ten groups removed fail |
 | `make eco1-source`, `eco1-synth`, `eco1-count` | ECO-1's patched copy of the RTL, model and testbench, its synthesis, and the count of spare cells per item |
 | `make eco1-sim`, `eco1-unit`, `eco1-locked`, `eco1-mutants` | the patched bench and the CLAMPS unit bench on the patched RTL, the locked bench there, and mutants of the changed lines |
-| `make eco1-warp`, `eco1-masks-warp`, `eco1-paths-warp` | the partition's metal-only ECO on its final layout, the GDS layers that it changed, and the slack of its new paths; sign it off with `signoff run signoff/psv_warp_eco1.toml` |
+| `make eco1-warp`, `eco1-masks-warp`, `eco1-paths-warp` | the partition's metal-only ECO on its final layout, the GDS layers that it changed, and the slack of its new paths; sign it off with `signoff run signoff/psv_warp_eco1.toml --out build/signoff/psv_warp_eco1` |
+| `make eco1-top`, `eco1-masks-top`, `eco1-paths-top` | the same for the top, with the partition's ECO-1 views; sign it off with `signoff run signoff/psv_top_eco1.toml --out build/signoff/psv_top_eco1` |
+| `make eco1-targets`, `eco1-slvt`, `x-after-reset-netlist` | throughput, latency and drop of ECO-1's sign-off runs, SLVT cells in its netlists and layouts, and the four-state reset check on final netlists (`X_NETLIST_TOP`, `X_NETLIST_WARP`) |
+| `make eco1-compare-warp`, `eco1-compare-top` | every endpoint's setup at SS and hold at FF before and after ECO-1, failing where one off the new paths fell by more than 1 ps; not a release step |
+| `make ECO1=0 signoff` | release 1.2 alone, without ECO-1 |
 | `make input-hold-miss` | hold at FF at the partition's input-port registers with and without their hold buffers' delay, on sign-off's FF wires (`INPUT_HOLD_DB`, `INPUT_HOLD_SPEF`); `make test-input-hold-miss` shows a missing SPEF stop it |
 | `make psv_warp-views` | the partition from synthesis to its routed GDS and views |
 | `make psv_top-place` | the top from synthesis to placement |
