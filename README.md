@@ -57,9 +57,9 @@ build release 1.2, then ECO-1, and sign off both; `ECO1=0` stops at release 1.2.
   endpoint before and after ECO-1) failed as listed under Open, and `make flat-timing`
   with the `FLAT_*` settings pointed at ECO-1's netlists and wires passed (partitions'
   register paths at FF +8.5 ps in both modes).
-- `.ci/run` on a clean clone of `fc11338` with an empty HOME: 22 passed, 0 failed, in
-  676 s beside the first start of this release run; later commits change documents and
-  `signoff/pending` only.
+- `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `fc11338`
+  (676 s beside the first start of this release run) and on `b3e23a8` (490 s beside two
+  DRC runs); later commits change documents only.
 - `signoff/pending` holds seven rows: the two of release 1.1 and three of release 1.2,
   with this run's figures, and two of release 1.2.1 (other paths' slack at each level).
 
