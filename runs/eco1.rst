@@ -451,7 +451,9 @@ Open
   unknown.
 - ``make eco1-gatesim`` was not run on the ECO netlists. Sign-off's ``gatesim`` ran the
   patched bench on them.
-- The top's DRC was run once on ECO-1's layout, by its sign-off, with the default
-  draw of windows. No further seeds were run.
+- The top's DRC ran on ECO-1's layout in its sign-off (default draw) and, after the
+  release run, with seeds 2 and 3 (``signoff run signoff/psv_top_eco1.toml --only drc
+  --seed N -j 5``, 720 of 3,600 windows each, passed in 4,191 and 4,196 s, no marker
+  beyond the 17 stock rules). Three draws cover at most three fifths of the windows.
 - ``make spare-cells`` and ``make clock-trees`` were run on release 1.2's layouts only.
   ECO-1 moves no cell and changes no clock net.

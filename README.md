@@ -60,6 +60,10 @@ build release 1.2, then ECO-1, and sign off both; `ECO1=0` stops at release 1.2.
 - `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `fc11338`
   (676 s beside the first start of this release run) and on `b3e23a8` (490 s beside two
   DRC runs); later commits change documents only.
+- The top's DRC with seeds 2 and 3 passed on ECO-1's final top of the release run
+  (`signoff run signoff/psv_top_eco1.toml --only drc --seed N -j 5`, each with its own
+  `--out`, 720 of 3,600 windows each, 4,191 and 4,196 s side by side, no marker beyond
+  the 17 stock rules).
 - `signoff/pending` holds seven rows: the two of release 1.1 and three of release 1.2,
   with this run's figures, and two of release 1.2.1 (other paths' slack at each level).
 
@@ -122,7 +126,8 @@ Open:
   since that bench provokes ERROR responses; the patched system bench checks ERR;
 - every open item of release 1.2 below (the top's clock power and hold at FF, the
   SRAM hold buffers, the pin and top-mean targets, the DRC windows, the typical-only
-  SRAM model). The top's DRC was not run with further seeds on ECO-1's layout;
+  SRAM model). On ECO-1's top the sign-off's own draw and seeds 2 and 3 passed, so
+  at least two fifths of its windows stay unchecked;
 - the top's layer-by-layer GDS comparison takes 23 minutes on one core and is most of
   ECO-1's own checks' time.
 
