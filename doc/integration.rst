@@ -552,7 +552,8 @@ Release 1.2.1 changes function in metal only. The ID register's version field re
 0x02, and FSTATUS gains the error flag ERR (bit 3), which every ERROR response sets and
 a write of 1 clears. IRQ_ENABLE[1] lets ERR raise ``hirq``. A view's CLAMPS word counts
 since its last write and holds at 0xFFFF, and the top now forwards a CLAMPS write to the
-partition, so a write clears the word and gets ERROR while STATUS.BUSY is 1. The
+partition, so a write clears the word. A CLAMPS write gets ERROR while STATUS.BUSY is 1
+in both releases. The
 register rules are in the interface document (Modena-PSV interface, section Changes in
 release 1.2.1).
 

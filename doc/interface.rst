@@ -118,14 +118,16 @@ Streams
 
 Both streams transfer a word at each rising edge of ``clk`` at which valid and ready
 are both high. A source must keep valid high and its data unchanged until the transfer.
+``feat<i>_ready`` does not wait for ``feat<i>_valid``, and ``vox_valid`` does not wait
+for ``vox_ready``.
 
 A feature beat is one pixel of the view's feature map, channel c in bits 8c + 7 to 8c
 as a signed INT8. A strip needs 18 rows of 160 beats per view, row by row and column 0
 to 159 within a row. The first row is absolute row y0 + off - 5, where y0 is the STRIP
 register and off the view's band offset. After a strip start each ``feat<i>_ready``
 accepts exactly 2,880 beats and then stays low until the next strip start. It is low
-after reset until the first strip start. Beats may arrive at any rate, and the sweep
-waits for them.
+after reset until the first strip start, and can rise before the response to the START
+write. Beats may arrive at any rate, and the sweep waits for them.
 
 A voxel carries channel c in bits 16c + 15 to 16c as an unsigned value. Voxels leave in
 the order output row, then plane, then pixel: for each of the 8 output rows, every plane
@@ -163,8 +165,9 @@ clock-domain bridge and answer after wait states, typically 8 to 14 fabric cycle
      - fabric
      - read; from release 1.2.1 also write 1 to clear bit 3
      - [0] CORE_RESET, 1 while the core reset is active; [1] BRIDGE_READY, 1 when the
-       bridge accepts core accesses; [2] DONE, the core's STATUS.DONE; [3] ERR from
-       release 1.2.1, set by every ERROR response (see Error flag)
+       bridge accepts core accesses; [2] DONE, the core's STATUS.DONE, which it follows
+       within 3 fabric cycles; [3] ERR from release 1.2.1, set by every ERROR response
+       (see Error flag)
    * - 0x008
      - IRQ_ENABLE
      - fabric
@@ -181,8 +184,8 @@ clock-domain bridge and answer after wait states, typically 8 to 14 fabric cycle
      - STATUS
      - core
      - read, write 1 to clear
-     - [0] BUSY, read only; [1] DONE, set when the strip's last voxel is transferred,
-       cleared by writing 1 and by START
+     - [0] BUSY, read only, set by START and cleared when DONE is set; [1] DONE, set
+       when the strip's last voxel is transferred, cleared by writing 1 and by START
    * - 0x108
      - STRIP
      - core
@@ -237,12 +240,13 @@ View words, with r and c the matrix row and column:
        start. From release 1.2.1 it counts since the last write to the word (any
        value) or reset, and holds at 0xFFFF
 
-Every register resets to 0. Unused bits read as 0 and ignore writes, and a write to a
-read-only register is ignored with an OKAY response. In release 1.2 this includes
-CLAMPS. From release 1.2.1 a write to CLAMPS clears it and follows the rules of the
-other view words, so it gets ERROR while STATUS.BUSY is 1. View 0 is the
-reference view, which you program with A = identity (A00 = A11 = A22 = 0x00100000) and
-B = 0 so that it returns its own pixels exactly.
+Every register but ID and FSTATUS resets to 0. Unused bits read as 0 and ignore
+writes, and a write to a read-only register is ignored with an OKAY response. A write
+to CLAMPS follows the rules of the other view words in both releases, so it gets ERROR
+while STATUS.BUSY is 1. Otherwise release 1.2 ignores it with an OKAY response, and
+from release 1.2.1 it clears the word. View 0 is the reference view, which you program
+with A = identity (A00 = A11 = A22 = 0x00100000) and B = 0 so that it returns its own
+pixels exactly.
 
 Responses
 ---------
@@ -265,13 +269,14 @@ Error flag
 ----------
 
 From release 1.2.1, FSTATUS.ERR records that the block gave an ERROR response. It is
-set in the first cycle of every ERROR response, whatever the cause, so a read of
-FSTATUS whose address phase is in the second cycle of that response already returns
-1. You clear it by writing 1 to FSTATUS bit 3; the other bits of the write are
+set at the end of the first cycle of every ERROR response, whatever the cause, so a
+read of FSTATUS whose address phase is in the second cycle of that response already
+returns 1. You clear it by writing 1 to FSTATUS bit 3; the other bits of the write are
 ignored. If a set and a clear fall in the same cycle, ERR stays set. With
-IRQ_ENABLE[1] set, ``hirq`` rises one fabric cycle after ERR is set and falls one
-fabric cycle after the clearing write completes. ERR and IRQ_ENABLE[1] are
-fabric-domain registers, cleared by the fabric reset and kept through a core reset.
+IRQ_ENABLE[1] set, ``hirq`` rises one fabric cycle after ERR is set, at the end of the
+response's second cycle, and falls one fabric cycle after the clearing write completes.
+ERR and IRQ_ENABLE[1] are fabric-domain registers, cleared by the fabric reset and kept
+through a core reset.
 
 Requests that meet
 ------------------
@@ -298,13 +303,17 @@ Requests that meet
        been performed, which is moot because the reset clears the register.
    * - The fabric reset falls during a core-register access
      - The access is abandoned with the AHB bus. A write may or may not take effect,
-       so the order is free.
+       but never after the reset has ended.
    * - An access in the first cycle after a reset ends
-     - A fabric register answers normally from the first cycle after ``hresetn`` rises.
+     - A fabric register answers normally to a transfer sampled at any ``hclk`` edge
+       after ``hresetn`` rises (the master drives IDLE while ``hresetn`` is low).
        A core-register access whose address phase starts within 2 fabric cycles after
        either reset rises gets ERROR. One whose address phase starts 10 or more fabric
        cycles after both resets are high is performed. Between these, either outcome may
        occur.
+   * - STATUS.DONE set by the strip's last voxel and cleared by a write of 1 in the
+       same core cycle
+     - DONE stays set.
    * - STATUS.DONE cleared while ``hirq`` is high
      - ``hirq`` falls within 3 fabric cycles after the clearing write completes.
    * - From release 1.2.1, an ERROR given in the first fabric cycles after
@@ -316,7 +325,7 @@ Requests that meet
        data phase of a write to the same register
      - The read returns ERR and IRQ_ENABLE[1] as they were before the write. The
        write takes effect at the end of its data phase, and the next read sees it.
-       IRQ_ENABLE[0] alone returns the value being written.
+       IRQ_ENABLE[0] alone returns the value being written, in release 1.2 as well.
    * - From release 1.2.1, an out-of-range sample in the cycle in which a write to
        CLAMPS takes effect
      - The write wins and CLAMPS reads 0 afterwards.
@@ -365,6 +374,6 @@ release 1.2.
      - bit 0, ``hirq`` on DONE
      - bit 1 adds ``hirq`` on ERR
    * - CLAMPS
-     - counts since the strip start and wraps, a write is ignored with OKAY
-     - counts since its last write or reset and holds at 0xFFFF, a write clears it
-       and gets ERROR while STATUS.BUSY is 1
+     - counts since the strip start and wraps; a write gets ERROR while STATUS.BUSY
+       is 1, as in release 1.2.1, and is otherwise ignored with OKAY
+     - counts since its last write or reset and holds at 0xFFFF; a write clears it

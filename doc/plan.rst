@@ -132,8 +132,8 @@ Window and clamp
   ry = min(Y16 >> 4, b + 9) with fy = Y16 - 16 ry. Both fractions run from 0 to 16
   (5 bits), so a sample exactly on column 159 or row b + 10 returns that pixel
   exactly. The partition counts out-of-range samples in its CLAMPS counter, which a
-  strip start clears. A strip has at most 30,720 samples, so the 16-bit counter never
-  wraps.
+  write to the word or a core reset clears and which holds at 0xFFFF (Modena-PSV
+  interface, section Register map, CLAMPS row).
 
 Bilinear lane
   With p00 at (ry, cx), p01 at (ry, cx + 1), p10 at (ry + 1, cx) and p11 at
