@@ -58,8 +58,10 @@ build release 1.2, then ECO-1, and sign off both; `ECO1=0` stops at release 1.2.
   with the `FLAT_*` settings pointed at ECO-1's netlists and wires passed (partitions'
   register paths at FF +8.5 ps in both modes).
 - `.ci/run` on a clean clone with an empty HOME: 22 passed, 0 failed, on `fc11338`
-  (676 s beside the first start of this release run) and on `b3e23a8` (490 s beside two
-  DRC runs); later commits change documents only.
+  (676 s beside the first start of this release run), on `b3e23a8` (490 s beside two
+  DRC runs) and on `51c45f1` (360 s on an idle machine), which corrects the interface,
+  specification and integration notes in words only; later commits change documents
+  only.
 - The top's DRC with seeds 2 and 3 passed on ECO-1's final top of the release run
   (`signoff run signoff/psv_top_eco1.toml --only drc --seed N -j 5`, each with its own
   `--out`, 720 of 3,600 windows each, 4,191 and 4,196 s side by side, no marker beyond
